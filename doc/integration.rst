@@ -1,0 +1,134 @@
+Ascoli-MLSD integration notes
+=============================
+
+Ascoli-MLSD is handed over as one hardened block, ``ascoli_mlsd``, which is placed once for each of the chip's four acquisition channels. It abuts the resampler on its south edge and connects to the acquisition controller and the AXI4-Lite master on its north edge. The outline is about 544 x 272 um (estimate), the east and west edges have no pins, and the supply pins are on M8 and M9. Ports and registers are specified in Ascoli-MLSD interface, and the floorplan and budgets in Ascoli-MLSD specification.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - Resampler
+     - ``s_axis_tdata[671:0]``, ``s_axis_tvalid``
+     - south
+     - ``clk``
+     - 360 ps input delay
+   * - Acquisition controller
+     - ``trig_flag``, ``trig_index[6:0]``
+     - north, middle
+     - ``clk``
+     - 450 ps output delay
+   * - AXI4-Lite master
+     - ``s_axil_*``, 8-bit addresses, 32-bit data, no PROT signals
+     - north, middle
+     - ``s_axil_aclk``
+     - 900 ps input and output delay
+
+Port delays count from the mean clock arrival at the block's port registers, and the minimum delay is 0 on every port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 10 fF on each output.
+
+The resampler delivers lane ``L`` on ``s_axis_tdata[7L+6:7L]``, lane 0 being the earliest symbol. The pins are in lane order from west to east, and the 84 pins of each group of 12 lanes lie under the column of tiles that decodes them, so the resampler's outputs must follow the same order along the edge. ``s_axis_tvalid`` and ``clk`` are at the middle of the south edge. There is no TREADY. Idle cycles are allowed between beats, and beats presented while the core is in reset are dropped.
+
+The acquisition controller lies across the die, and the 450 ps is the chip's share of that path, from the block's pin to the controller's register. ``trig_flag`` is high for one cycle for each trigger, with ``trig_index`` beside it.
+
+Clocks
+------
+
+``clk`` runs at 1.107 GHz and ``s_axil_aclk`` at 553.5 MHz. They must come from one source, with each rising edge of ``s_axil_aclk`` coinciding with a rising edge of ``clk`` at the block's pins, because every path between them is timed as an ordinary synchronous path. The block balances both of its trees to an insertion delay of at most 595 ps and a skew of at most 100 ps over every flop, which matches the resampler's and the acquisition controller's trees. Both clocks must run while either reset is asserted. In scan shift both run at 10 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Input delay
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - half a period
+   * - ``s_axil_aresetn``
+     - ``s_axil_aclk``
+     - 2 ``s_axil_aclk`` cycles
+     - half a period
+
+Both resets are synchronous and active low, and may be asserted alone, together or in either order. A pulse of 3.61 ns meets both minimums. A core reset alone leaves the AXI4-Lite registers as they are and re-arms the trigger if ``CTRL.ARM`` is still set. An AXI reset alone clears every register and so disarms the trigger. No AXI4-Lite channel is ready during either reset, and after ``rst_n`` rises the channels stay not ready until the fifth or sixth core edge after it is sampled high. The master must accept this. Details are in Ascoli-MLSD interface, section "Clocks and resets".
+
+At power-up, both resets are asserted together with the clocks running, the registers are programmed after release, and ``CTRL.ARM`` is set last.
+
+Scan
+----
+
+The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high. ``scan_en`` must be held low in functional operation, where the block is timed with it at 0. The flops have only an inverted output, so each chain inverts at every flop, and the patterns must allow for that. No chain mixes clocks, and there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins on the north edge
+     - Clock
+     - Flops
+   * - ``k`` = 0 to 15
+     - ``scan_in[k]``, ``scan_out[k]`` above the column of tile ``k``
+     - ``clk``
+     - tile ``k`` (4,142 at ``OVERLAP`` = 6) and part of the top's core-domain flops in its column
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]`` at the middle
+     - ``s_axil_aclk``
+     - every AXI-domain flop
+
+``scan_en`` is at the middle of the north edge. The chain lengths are given once the chains are inserted.
+
+Power
+-----
+
+The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. The block's power will be measured on the testbench's workload at the core clock.
+
+Hand-off views
+--------------
+
+The Makefile builds the following views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Variants
+   * - GDS
+     - ``ascoli_mlsd``, with the tiles merged in
+     - one
+   * - LEF abstract
+     - ``ascoli_mlsd``
+     - one
+   * - Liberty timing model
+     - ``ascoli_mlsd``
+     - one for each corner (SS, TT, FF)
+   * - Netlist
+     - ``ascoli_mlsd`` and ``mlsd_tile``, final
+     - one
+   * - SPEF
+     - ``ascoli_mlsd`` and ``mlsd_tile``
+     - ASAP7 has one RC set
+   * - SDC
+     - ``ascoli_mlsd``
+     - one for each mode (``func``, ``shift``)
+
+The Liberty model holds the arcs at the block's ports only. Timing inside the block is signed off at block level, and the netlists and SPEF serve a flat timing run of the chip.
+
+Open
+----
+
+- ``OVERLAP`` is set after the first synthesis, at 4 to 8. It changes the latency (25 cycles at 6, two more or fewer for each symbol) but not the ports of the block.
+- The outline, the cell counts and the pin positions are estimates until the first synthesis and floorplan. The outline then becomes a goal of the block.
+- The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's own skew budget assumes none.
+- The flat timing, clock insertion and skew, IR-drop, four-state and scan shift scripts are not written yet.
+- No view has been built, and the block is not signed off.
