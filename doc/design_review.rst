@@ -3,7 +3,7 @@ Ascoli-MLSD design review
 
 The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4.
 
-The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. Scripts marked "not written yet" do not exist in the repository, so those cases are open.
+The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. Scripts marked "not written yet" are not in the repository, and the cases that rest on them are open.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - Fix, or reason for none
      - Test or run
    * - R1
-     - Arming at edge A loads the working levels and tap at A. The top's reference register holds the new set from A+1 and the tiles' registers from A+2, but the first gated tile edge captured a window marked valid, so its first steps ran on the previous arm's references. After the first arm following reset those came from flops that are never reset, and the decisions went unknown.
+     - Arming at edge A loads the working levels and tap at A. The top's reference register holds the new set from A+1 and the tiles' registers from A+2, but the first gated tile edge captured a window marked valid, and its first steps ran on the previous arm's references. After the first arm following reset those came from flops that are never reset, and the decisions went unknown.
      - serious
      - A window is valid only when the tile's reference register already holds the set computed from the new working copies. The first valid window is captured at A+2.
      - ``arm`` (arm, then re-arm with new levels mid-stream, every decision and trigger checked against the model). Four-state run for the first arm after reset, not written yet.
@@ -28,7 +28,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - With RVT clock buffers (``BUFx12`` at 47 ps at SS), the tree from the south pin through the trunk, the tile clock gate and a 4,000-flop tile tree comes to about 590 ps against the 595 ps insertion limit. Nothing is left for the top's flops or the AXI tree.
      - serious
      - Clock buffers and clock gates are SLVT. The budget is 200 ps from the clock pin to a tile clock pin and 330 ps inside the tile, checked at the tile's first clock tree.
-     - Flat insertion and skew script over every flop of both clocks, at the tile's clock tree and then at the top. Not written yet.
+     - Flat insertion and skew script over all flops of both clocks, at the tile's clock tree and then at the top. Not written yet.
    * - R4
      - The matcher's history and the tap adaptation's lane-0 predecessor survived a disarm. A pattern whose last unmasked symbols straddle a disarm fired at alignment 0 on symbols about 96,000 symbols apart.
      - moderate
@@ -43,19 +43,19 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - A toggle crossing from the AXI domain fires when one domain is reset alone. An AXI reset clears the AXI bit while the core's copy stays set, and a core reset does the reverse.
      - moderate
      - Only levels cross into the core. After a core reset the core takes the AXI levels afresh, so an ``ARM`` bit still set counts as a new arm.
-     - ``resets`` (each reset alone with every control bit set, in each ``clk`` phase of an ``s_axil_aclk`` period).
+     - ``resets`` (each reset alone with all control bits set, in each ``clk`` phase of an ``s_axil_aclk`` period).
    * - R7
      - With ``rst_n`` low and the AXI domain running, a read of a core register was accepted and returned state held in reset.
      - moderate
      - No AXI4-Lite channel is ready while either domain is in reset.
      - ``resets`` and ``axi`` (accesses during each reset and in the first cycle after it).
    * - R8
-     - ``shift`` holds ``scan_en`` at 1, which drives each tile clock gate's test enable. The flow's timer passes no edge through such a gate, so the tile's shift paths got no hold repair and the fast corner failed at sign-off.
+     - ``shift`` holds ``scan_en`` at 1, which drives each tile clock gate's test enable. The flow's timer passes no edge through such a gate, and the tile's shift paths got no hold repair, which failed the fast corner at sign-off.
      - moderate
      - The flow's constraints leave ``scan_en`` free. Sign-off's modes hold it by case analysis.
      - Sign-off timing in ``shift`` at the fast corner, at both levels.
    * - R9
-     - The tile was sized for 3,700 flops and 10% growth. The pipeline needs over 4,000 flops at ``W`` = 18, and the kit shows 8 to 24% growth, so an outline of 54 x 106 um would reach 67% utilization.
+     - The tile was sized for 3,700 flops and 10% growth. The pipeline needs over 4,000 flops at ``W`` = 18, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
      - moderate
      - The tile is sized from its counted flops with 20% growth, about 58 x 110 um, and is recomputed from the first synthesis with its mean cell area.
      - Utilization of the placed and of the routed tile (58%) in the floorplan check in CI, not written yet.
@@ -70,7 +70,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - The geometry is restated as tiles of about 58 x 110 um, channels of 10 um within a row, a 5 um edge margin, a die of about 544 x 272 um and a spine of about 42 um.
      - Floorplan check in CI, not written yet. Congestion map at global routing of the top.
    * - R12
-     - The tiles stay unclocked until the first arm, so their decisions are unknown, and an unreset match register made ``trig_index`` unknown after reset.
+     - The tiles stay unclocked until the first arm, and their decisions are unknown until then, and an unreset match register made ``trig_index`` unknown after reset.
      - minor
      - ``trig_index`` is reset and loads only with the flag.
      - Four-state run after reset. Not written yet.
@@ -80,7 +80,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - ``HOLD`` and ``TAIL`` load whenever ``in_valid`` is high.
      - ``gaps``.
    * - R14
-     - The trellis was to get no retiming because it is a loop, but it is unrolled, so nothing stopped a retiming pass from moving registers between stages.
+     - The trellis was to get no retiming because it is a loop, but it is unrolled, and nothing stopped a retiming pass from moving registers between stages.
      - minor
      - The trellis stages are excluded from retiming by name, because the latency limit allows one add-compare-select step a stage.
      - Tile synthesis log, and the stage structure check of its netlist, not written yet.
@@ -90,10 +90,10 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - ``win_right_valid`` carries one bit per right-overlap step. After a gap every right-overlap sample beyond lane 95 is marked missing, so tile 15 loses all of them and tile 14 only its last ``OVERLAP - 6``.
      - ``gaps`` at the built ``OVERLAP``. ``mlsd_tile_tb`` runs ``random`` and ``pam4``, which drop right-overlap samples.
    * - S2
-     - Sign-off's ``shift`` mode holds ``scan_en`` at 1 on every tile clock gate, whose test enable then passes no edge in OpenSTA. The 66,272 tile scan flops (16 x 4,142) would have no clock in ``shift`` and their hold checks would vanish.
+     - Sign-off's ``shift`` mode holds ``scan_en`` at 1 on each tile clock gate, whose test enable then passes no edge in OpenSTA. The 66,272 tile scan flops (16 x 4,142) would have no clock in ``shift`` and their hold checks would vanish.
      - serious
      - The flat timing script also times ``shift`` at both corners with ``scan_en`` free, on the final netlists and parasitics, and fails if any tile scan flop is unclocked.
-     - Flat timing script, and the scan shift simulation through every chain. Neither is written yet.
+     - Flat timing script, and the scan shift simulation through all chains. Neither is written yet.
    * - S3
      - A ready gated combinationally by the core's reset register cannot meet the 900 ps output budget. A ready registered in the AXI domain still accepts a read one AXI edge after ``rst_n`` is seen, while a one-stage core reset has already cleared the state that is read.
      - serious
@@ -102,5 +102,5 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
    * - S4
      - A holdoff still running at disarm would suppress triggers after the next arm.
      - moderate
-     - Every edge that ends a cycle with the trigger disarmed clears the holdoff counter, and so does the core reset. A new arm starts with no holdoff.
+     - Each edge that ends a cycle with the trigger disarmed clears the holdoff counter, and so does the core reset. A new arm starts with no holdoff.
      - ``split_disarm`` (re-arm during a holdoff of 1,000,000 blocks, with a new holdoff of 0).

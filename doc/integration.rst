@@ -30,16 +30,16 @@ Neighbours
      - ``s_axil_aclk``
      - 900 ps input and output delay
 
-Port delays count from the mean clock arrival at the block's port registers, and the minimum delay is 0 on every port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 10 fF on each output.
+Port delays count from the mean clock arrival at the block's port registers, and the minimum delay is 0 on all ports. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 10 fF on each output.
 
-The resampler delivers lane ``L`` on ``s_axis_tdata[7L+6:7L]``, lane 0 being the earliest symbol. The pins are in lane order from west to east, and the 84 pins of each group of 12 lanes lie under the column of tiles that decodes them, so the resampler's outputs must follow the same order along the edge. ``s_axis_tvalid`` and ``clk`` are at the middle of the south edge. There is no TREADY. Idle cycles are allowed between beats, and beats presented while the core is in reset are dropped.
+The resampler delivers lane ``L`` on ``s_axis_tdata[7L+6:7L]``, lane 0 being the earliest symbol. The pins are in lane order from west to east, and the 84 pins of each group of 12 lanes lie under the column of tiles that decodes them. The resampler's outputs must follow the same order along the edge. ``s_axis_tvalid`` and ``clk`` are at the middle of the south edge. There is no TREADY. Idle cycles are allowed between beats, and beats presented while the core is in reset are dropped.
 
 The acquisition controller lies across the die, and the 450 ps is the chip's share of that path, from the block's pin to the controller's register. ``trig_flag`` is high for one cycle for each trigger, with ``trig_index`` beside it.
 
 Clocks
 ------
 
-``clk`` runs at 1.107 GHz and ``s_axil_aclk`` at 553.5 MHz. They must come from one source, with each rising edge of ``s_axil_aclk`` coinciding with a rising edge of ``clk`` at the block's pins, because every path between them is timed as an ordinary synchronous path. The block balances both of its trees to an insertion delay of at most 595 ps and a skew of at most 100 ps over every flop, which matches the resampler's and the acquisition controller's trees. Both clocks must run while either reset is asserted. In scan shift both run at 10 ns.
+``clk`` runs at 1.107 GHz and ``s_axil_aclk`` at 553.5 MHz. They must come from one source, with each rising edge of ``s_axil_aclk`` coinciding with a rising edge of ``clk`` at the block's pins, because the paths between them are timed as ordinary synchronous paths. The block balances both of its trees to an insertion delay of at most 595 ps and a skew of at most 100 ps over all flops, which matches the resampler's and the acquisition controller's trees. Both clocks must run while either reset is asserted. In scan shift both run at 10 ns.
 
 Resets
 ------
@@ -60,14 +60,14 @@ Resets
      - 2 ``s_axil_aclk`` cycles
      - half a period
 
-Both resets are synchronous and active low, and may be asserted alone, together or in either order. A pulse of 3.61 ns meets both minimums. A core reset alone leaves the AXI4-Lite registers as they are and re-arms the trigger if ``CTRL.ARM`` is still set. An AXI reset alone clears every register and so disarms the trigger. No AXI4-Lite channel is ready during either reset, and after ``rst_n`` rises the channels stay not ready until the fifth or sixth core edge after it is sampled high. The master must accept this. Details are in Ascoli-MLSD interface, section "Clocks and resets".
+Both resets are synchronous and active low, and may be asserted alone, together or in either order. A pulse of 3.61 ns meets both minimums. A core reset alone leaves the AXI4-Lite registers as they are and re-arms the trigger if ``CTRL.ARM`` is still set. An AXI reset alone returns the registers to their reset values and disarms the trigger. No AXI4-Lite channel is ready during either reset, and after ``rst_n`` rises the channels stay not ready until the fifth or sixth core edge after it is sampled high. The master must accept this. Details are in Ascoli-MLSD interface, section "Clocks and resets".
 
 At power-up, both resets are asserted together with the clocks running, the registers are programmed after release, and ``CTRL.ARM`` is set last.
 
 Scan
 ----
 
-The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high. ``scan_en`` must be held low in functional operation, where the block is timed with it at 0. The flops have only an inverted output, so each chain inverts at every flop, and the patterns must allow for that. No chain mixes clocks, and there are no lockup latches.
+The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high. ``scan_en`` must be held low in functional operation, where the block is timed with it at 0. The flops have only an inverted output, and the patterns must allow for an inversion at each flop of a chain. No chain mixes clocks, and there are no lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ The block's supply pins are its top straps on M8 and M9, which the chip's grid m
 Hand-off views
 --------------
 
-The Makefile builds the following views from a clean checkout.
+The Makefile is to build the following views from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,6 @@ Open
 
 - ``OVERLAP`` is set after the first synthesis, at 4 to 8. It changes the latency (25 cycles at 6, two more or fewer for each symbol) but not the ports of the block.
 - The outline, the cell counts and the pin positions are estimates until the first synthesis and floorplan. The outline then becomes a goal of the block.
-- The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's own skew budget assumes none.
+- The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
 - The flat timing, clock insertion and skew, IR-drop, four-state and scan shift scripts are not written yet.
 - No view has been built, and the block is not signed off.

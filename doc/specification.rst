@@ -1,16 +1,16 @@
 Ascoli-MLSD specification
 =========================
 
-Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger of one acquisition channel of a 200G-per-lane oscilloscope trigger ASIC, and the chip carries four of them. It decodes 96 symbols in each cycle of a 1.107 GHz clock (106.25 GBd), tests a masked pattern of up to 32 symbols at every symbol position, and raises a trigger flag with the position of the match. The block is built in ASAP7 and signed off at SS, 0.63 V and 100 C. It has about 370,000 placed cells and no macros.
+Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger of one acquisition channel of a 200G-per-lane oscilloscope trigger ASIC, and the chip carries four of them. It decodes 96 symbols in each cycle of a 1.107 GHz clock (106.25 GBd), tests a masked pattern of up to 32 symbols at each symbol position, and raises a trigger flag with the position of the match. The block is built in ASAP7 and signed off at SS, 0.63 V and 100 C. It has about 370,000 placed cells and no macros.
 
 Behaviour at the ports and registers, cycle by cycle, is specified in Ascoli-MLSD interface and is not repeated here. Cell counts, areas and outlines below are estimates until the first synthesis replaces them, and they are marked as such.
 
 Function
 --------
 
-The resampler delivers a block of 96 symbol-spaced samples in every cycle in which ``s_axis_tvalid`` is high. Samples are 7-bit two's complement and lane 0 is the earliest. Successive blocks form one continuous symbol stream whatever the idle cycles between them, and there is no back-pressure.
+The resampler delivers a block of 96 symbol-spaced samples in each cycle in which ``s_axis_tvalid`` is high. Samples are 7-bit two's complement and lane 0 is the earliest. Successive blocks form one continuous symbol stream whatever the idle cycles between them, and there is no back-pressure.
 
-Sixteen identical tiles decode the block. Tile ``t`` decides lanes ``6t`` to ``6t+5`` and also reads ``OVERLAP`` samples on each side, so its window holds ``W = 6 + 2*OVERLAP`` samples. The left overlap of tile 0 lies in the previous block and the right overlap of tile 15 in the next one, which is why the top holds one block ahead of the block being decoded. Each tile computes branch metrics against 16 reference levels, runs a four-state trellis across its window, keeps the survivors of its six center positions by register exchange, and returns the six center decisions of the best final state.
+Sixteen identical tiles decode the block. Tile ``t`` decides lanes ``6t`` to ``6t+5`` from a window of ``W = 6 + 2*OVERLAP`` samples, which adds ``OVERLAP`` samples on each side. The left overlap of tile 0 lies in the previous block and the right overlap of tile 15 in the next one, which is why the top holds one block ahead of the block being decoded. Each tile computes branch metrics against 16 reference levels, runs a four-state trellis across its window, keeps the survivors of its six center positions by register exchange, and returns the six center decisions of the best final state.
 
 The top computes the references from four programmable levels and a one-tap target, adapts the tap by sign-sign LMS on tile 0's decisions, and tests the pattern at all 96 alignments of each block of decisions. A match raises ``trig_flag`` for one cycle with ``trig_index`` beside it, and a programmable holdoff follows. Configuration is over AXI4-Lite. All state is held in flops.
 
@@ -37,13 +37,13 @@ The block is hardened in two levels. The tile is placed and routed once and inst
    * - Top
      - ``ascoli_mlsd``
      - 1
-     - 17,000 of its own
+     - 17,000 besides the tiles
      - M1 to M7
      - M8 and M9 straps
 
-The north tiles are mirrored so that the pins of every tile face the spine. Top nets cross the tiles on M6 and M7 only.
+The north tiles are mirrored, and the pins of all tiles face the spine. Top nets cross the tiles on M6 and M7 only.
 
-The tile has one parameter, ``OVERLAP``, the overlap per side in symbols. It may be 4 to 8 and is planned at 6, which gives ``W`` = 18. It is set once after the first synthesis, to the value whose tile cell count comes nearest 22,000, and is held in ``rtl/mlsd_defs.vh`` as ``MLSD_OVERLAP``. The top instantiates the tile with no parameter override, so both levels always use the same value.
+The tile has one parameter, ``OVERLAP``, the overlap per side in symbols. It may be 4 to 8 and is planned at 6, which gives ``W`` = 18. It is set once after the first synthesis, to the value whose tile cell count comes nearest 22,000, and is held in ``rtl/mlsd_defs.vh`` as ``MLSD_OVERLAP``. The top instantiates the tile with no parameter override, and both levels take the value from that header.
 
 .. list-table:: Tile ports
    :header-rows: 1
@@ -113,9 +113,9 @@ Both resets are synchronous and active low, and either can be asserted alone or 
    * - ``s_axil_aresetn``
      - ``s_axil_aclk``
      - 2 ``s_axil_aclk`` cycles
-     - Returns every AXI4-Lite register to its reset value. This clears ``CTRL.ARM``, so the core disarms at the next core edge.
+     - Returns every AXI4-Lite register to its reset value. This clears ``CTRL.ARM``, and the core disarms at the next core edge.
 
-Both minimum lengths come to 3.61 ns, so one reset pulse of that length serves both domains. ``rst_n`` passes through a pipeline of five core registers, and the internal core reset is the last of them. The AXI domain registers whether any of the five stages is asserted, and no AXI4-Lite channel is ready while that register or the AXI domain's own reset shows a reset. The internal core reset therefore starts after the last transfer that can still be accepted and ends before a channel can be ready again. The exact cycles, and what happens to a transfer in progress, are given in Ascoli-MLSD interface, section "Clocks and resets".
+Both minimum lengths come to 3.61 ns, and one reset pulse of that length serves both domains. ``rst_n`` passes through a pipeline of five core registers, and the internal core reset is the last of them. The AXI domain registers whether any of the five stages is asserted, and no AXI4-Lite channel is ready while that register or the AXI domain's reset shows a reset. The internal core reset therefore starts after the last transfer that can still be accepted and ends before a channel can be ready again. The exact cycles, and what happens to a transfer in progress, are given in Ascoli-MLSD interface, section "Clocks and resets".
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ Both minimum lengths come to 3.61 ns, so one reset pulse of that length serves b
      - ``clk`` and ``s_axil_aclk`` at 10 ns (100 MHz)
      - ``scan_en`` = 1
 
-The block is full scan with the ``SDFHx*`` flops, which have only an inverted output, so every chain inverts at each flop. Each tile's clock gate has its test enable tied to ``scan_en``, and shift clocks every flop. Sign-off's modes hold ``scan_en`` by case analysis. An ``ICGx*`` whose test enable is held at 1 passes no edge in OpenSTA, which would leave every tile flop unclocked in ``shift``. The flow's constraints therefore leave ``scan_en`` free, to let the shift paths get hold repair, and the flat timing script times ``shift`` with ``scan_en`` free as well.
+The block is full scan with the ``SDFHx*`` flops. These have only an inverted output, and each chain inverts at each flop. Each tile's clock gate has its test enable tied to ``scan_en``, and shift clocks all flops. Sign-off's modes hold ``scan_en`` by case analysis. An ``ICGx*`` whose test enable is held at 1 passes no edge in OpenSTA, which would leave the tile flops unclocked in ``shift``. The flow's constraints therefore leave ``scan_en`` free, to let the shift paths get hold repair, and the flat timing script times ``shift`` with ``scan_en`` free as well.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -173,7 +173,7 @@ A block presented on ``s_axis_tdata`` in cycle 0 passes through the following re
    * - 2
      - top
      - ``HOLD``, ``TAIL``
-     - block ``n`` in ``HOLD`` and block ``n+1`` in ``IN``, every tile window wired from ``TAIL``, ``HOLD`` and ``IN`` and released
+     - block ``n`` in ``HOLD`` and block ``n+1`` in ``IN``, the tile windows wired from ``TAIL``, ``HOLD`` and ``IN`` and released
    * - 3
      - tile
      - window and reference registers
@@ -237,7 +237,7 @@ The latency from a block to its trigger is ``7 + W = 13 + 2*OVERLAP`` cycles, 25
 
 Throughput is 96 symbols a cycle, one window per tile per cycle.
 
-A valid bit runs through the top beside the tile pipeline. A window is valid only when the core has been armed long enough for the tiles' reference registers to hold the set computed from the new working copies, and when ``HOLD`` and ``TAIL`` hold blocks received since the last core reset. The tile clocks stop while the trigger is disarmed, so the windows in flight are lost and every valid bit is cleared at disarm. The matcher, the holdoff, the trigger count and the tap adaptation act on valid decisions only.
+A valid bit runs through the top beside the tile pipeline. A window is valid only when the core has been armed long enough for the tiles' reference registers to hold the set computed from the new working copies, and when ``HOLD`` and ``TAIL`` hold blocks received since the last core reset. The tile clocks stop while the trigger is disarmed. The windows in flight are then lost, and their valid bits are cleared at disarm. The matcher, the holdoff, the trigger count and the tap adaptation act on valid decisions only.
 
 Units
 -----
@@ -246,7 +246,7 @@ Tile
 ~~~~
 
 Branch metrics
-   For step ``k``, predecessor symbol ``i`` and symbol ``j``, the metric is ``min(63, |y_k - ref[i][j]|)``, with the sample ``y_k`` 7-bit and the reference 8-bit signed. Sample ``k`` reaches stage ``k`` through a delay line of ``k`` registers, so each stage computes the 16 metrics that the next stage uses. The delay lines of the right-overlap steps are one bit wider and carry that step's bit of ``win_right_valid``. A missing step gives metrics of 0.
+   For step ``k``, predecessor symbol ``i`` and symbol ``j``, the metric is ``min(63, |y_k - ref[i][j]|)``, with the sample ``y_k`` 7-bit and the reference 8-bit signed. Sample ``k`` reaches stage ``k`` through a delay line of ``k`` registers, and each stage computes the 16 metrics that the next stage uses. The delay lines of the right-overlap steps are one bit wider and carry that step's bit of ``win_right_valid``. A missing step gives metrics of 0.
 
 Trellis
    Four states, one for each symbol value, with 8-bit state metrics that start at 0 and wrap modulo 256. After any step the four metrics lie within 63 of each other, and the candidates compared lie within 126, so a modulo-256 comparison is exact. Ties go to the lowest-numbered predecessor. For each state, the six pairwise comparisons are taken from the registered state metrics and branch metrics directly, as four-operand modulo sign tests, in parallel with the candidate sums. Only one carry chain therefore lies on the path through a stage. This step sets the clock.
@@ -264,7 +264,7 @@ Top
 ~~~
 
 Input and windows
-   ``IN``, ``HOLD`` and ``TAIL`` (672 flops each) lie along the spine in lane order, each lane below its column. Every tile's window is wired from them. A block in ``HOLD`` is released when the next beat arrives, or one cycle late without it. In the second case each right-overlap sample beyond lane 95 is marked missing in ``win_right_valid``, which has one bit per right-overlap step. Tile 15 then loses all its right overlap, and at ``OVERLAP`` 7 or 8 tile 14 also loses its last ``OVERLAP - 6`` samples. The other tiles get every bit high.
+   ``IN``, ``HOLD`` and ``TAIL`` (672 flops each) lie along the spine in lane order, each lane below its column. The tile windows are wired from them. A block in ``HOLD`` is released when the next beat arrives, or one cycle late without it. In the second case each right-overlap sample beyond lane 95 is marked missing in ``win_right_valid``, which has one bit per right-overlap step. Tile 15 then loses all its right overlap, and at ``OVERLAP`` 7 or 8 tile 14 also loses its last ``OVERLAP - 6`` samples. The other tiles get all bits high.
 
 References
    The 16 references (128 bits) are computed from the working levels and the working tap, rounded to nearest with ties away from zero, and registered in the top. The tiles register them again. When the tap moves, windows in flight use the old set for their earlier steps and the new set for their later ones, and the model reproduces this cycle by cycle.
@@ -276,23 +276,23 @@ Matcher
    Each valid block of decisions is compared with the 32-symbol pattern and its mask at all 96 alignments. Alignments near lane 0 use the last 31 decisions of the previous valid block, which the top keeps as the decision history (62 bits). The history is cleared at disarm and at core reset, and an alignment matches only when every unmasked symbol it compares is a valid decision taken since the last arm.
 
 Trigger
-   The lowest matching alignment wins. After a trigger, the next ``HOLDOFF`` valid blocks are ignored. ``trig_index`` is reset and loads only with the flag, so neither trigger output is unknown after reset. Every edge that ends a cycle with the trigger disarmed clears the holdoff counter, so a new arm starts with no holdoff active.
+   The lowest matching alignment wins. After a trigger, the next ``HOLDOFF`` valid blocks are ignored. ``trig_index`` is reset and loads only with the flag, and neither trigger output is unknown after reset. Each edge that ends a cycle with the trigger disarmed clears the holdoff counter, and a new arm starts with no holdoff active.
 
 Register file
    The AXI4-Lite slave and the configuration registers are in the AXI domain. ``awready``, ``wready`` and ``arready`` are driven from AXI-domain registers only, because a ready gated by the core's reset register could not meet the 900 ps output budget.
 
 Arm sequencing
-   The core's ``armed`` register follows ``CTRL.ARM``. At the edge at which it rises, the working copies of the levels, pattern, mask and holdoff are loaded, so writes while armed take effect at the next arm. ``armed`` is copied once for each column, and each copy drives the ``clk_en`` of the column's two tiles. The first window that can be valid is captured two edges after the arm edge, as given in Ascoli-MLSD interface, section "Arm and disarm".
+   The core's ``armed`` register follows ``CTRL.ARM``. At the edge at which it rises, the working copies of the levels, pattern, mask and holdoff are loaded. Writes to these registers while armed take effect at the next arm. ``armed`` is duplicated once for each column, and each duplicate drives the ``clk_en`` of the column's two tiles. The first window that can be valid is captured two edges after the arm edge, as given in Ascoli-MLSD interface, section "Arm and disarm".
 
 Retiming
 ~~~~~~~~
 
-The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage, and the trellis is unrolled, so a retiming pass could otherwise move registers between the stages. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher. Both are feed-forward logic. It is not applied to the trellis step.
+The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage. Because the trellis is unrolled, a retiming pass could otherwise move registers between its stages and put parts of two steps in one cycle. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher, which are feed-forward logic.
 
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is tall. The tiles stand in two rows of eight, and the top's logic lies in a horizontal spine between the rows. Column ``c`` (0 to 7, west to east) holds tile ``2c`` in the south row and tile ``2c+1`` in the north row, so the 12 lanes that a column decodes enter on the south edge directly below it. Sample and decision nets then stay within about one column of their tiles.
+The outline is a rectangle twice as wide as it is tall. The tiles stand in two rows of eight, and the top's logic lies in a horizontal spine between the rows. Column ``c`` (0 to 7, west to east) holds tile ``2c`` in the south row and tile ``2c+1`` in the north row. The 12 lanes that a column decodes enter on the south edge directly below it, and sample and decision nets stay within about one column of their tiles.
 
 Tile size
 ~~~~~~~~~
@@ -389,7 +389,7 @@ The channels between the tiles of a row are at most 10 um wide, and a margin of 
      - (544 - 2 x 5) x 42
      - 22,400 um2
 
-The top's 17,000 cells need about 2,500 um2 (estimate), about 11% of the spine, so the spine's height is set by its routing and not by its cells. With a tile of width ``w`` and height ``h``, the die height is ``4w + 40`` and the spine height is ``4w + 30 - 2h``. A tile of aspect 2 would leave a spine of 30 um, and each step of the tile's height below ``2w`` adds twice that step to the spine. The aspect of 1.9 is chosen for the horizontal tracks of the spine, which carry the long buses.
+The spine's height is set by its routing and not by its cells, which take about 2,500 um2 (estimate) or 11% of its area. With a tile of width ``w`` and height ``h``, the die height is ``4w + 40`` and the spine height is ``4w + 30 - 2h``. A tile of aspect 2 would leave a spine of 30 um, and each step of the tile's height below ``2w`` adds twice that step to the spine. The aspect of 1.9 is chosen for the horizontal tracks of the spine, which carry the long buses.
 
 .. list-table:: Horizontal tracks at the middle of the spine (42 um)
    :header-rows: 1
@@ -407,7 +407,7 @@ The top's 17,000 cells need about 2,500 um2 (estimate), about 11% of the spine, 
      -
      - 1,531
 
-The long buses at the middle of the spine need about 530 tracks (estimate). Of these, the three buses that cross the whole width take 146 (the right overlap of tile 15 and the left overlap of tile 0, 42 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. The 530 tracks are 35% of the 1,531, against a ceiling of 40%, which would need a spine of at least 36.3 um (530 / 0.40 = 1,325 tracks at 36.5 tracks per um of M4 and M6 together). A tile of aspect 2 would leave 30 um and 48%. Each of the three crossing buses has a full cycle.
+The long buses at the middle of the spine need about 530 tracks (estimate). Of these, the three buses that cross the whole width take 146 (the right overlap of tile 15 and the left overlap of tile 0, 42 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. Each of the three crossing buses has a full cycle. The 530 tracks are 35% of the 1,531, against a ceiling of 40%. The ceiling needs a spine of at least 36.3 um (530 / 0.40 = 1,325 tracks at 36.5 tracks per um of M4 and M6 together), and the spine of 30 um left by a tile of aspect 2 would be 48% full.
 
 Pins
 ~~~~
@@ -431,14 +431,14 @@ Pins
      - none
      - 0
 
-Each column receives 84 sample pins within its pitch of 68 um, one pin every 0.81 um, or about 12 tracks of M7. Every tile pin is on M5 on the tile's spine-side edge. At ``OVERLAP`` = 6 a tile has 277 pins on an edge of 58 um, one every 4.4 tracks of M5.
+Each column receives 84 sample pins within its pitch of 68 um, one pin every 0.81 um, or about 12 tracks of M7. The tile pins are on M5, on the tile's spine-side edge. At ``OVERLAP`` = 6 a tile has 277 pins on an edge of 58 um, one every 4.4 tracks of M5.
 
 Clocking
 --------
 
-The core clock enters at the middle of the south edge, crosses the south row in the middle channel, and is distributed along the spine by a balanced trunk with one tap for each column. Each tap feeds the column's two tile clock pins and the top's flops in that column. Inside a tile the tree starts at its clock gate. The AXI clock enters on the north edge and gets a matching delay at its root, so the crossing registers see no more skew than the limit.
+The core clock enters at the middle of the south edge, crosses the south row in the middle channel, and is distributed along the spine by a balanced trunk with one tap for each column. Each tap feeds the column's two tile clock pins and the top's flops in that column. Inside a tile the tree starts at its clock gate. The AXI clock enters on the north edge and gets a matching delay at its root, to keep the crossing registers within the skew limit.
 
-The insertion delay to any flop must be at most 595 ps, and the skew at most 100 ps over every flop of both clocks. With RVT buffers the tree from the pin to the flops of a 4,000-flop tile would come to about 590 ps (estimate), which leaves nothing for the top's flops or the AXI tree. Clock buffers and clock gates are therefore SLVT, which is under 1% of the cells (estimate).
+The insertion delay to any flop must be at most 595 ps, and the skew at most 100 ps over all flops of both clocks. With RVT buffers the tree from the pin to the flops of a 4,000-flop tile would come to about 590 ps (estimate), which leaves nothing for the top's flops or the AXI tree. Clock buffers and clock gates are therefore SLVT, which is under 1% of the cells (estimate).
 
 .. list-table:: Clock tree budget
    :header-rows: 1
@@ -456,7 +456,7 @@ The insertion delay to any flop must be at most 595 ps, and the skew at most 100
    * - Margin
      - 65 ps
 
-The top's flops and the AXI flops are balanced to the tile flops. At the budget above their insertion delay lies between 430 ps (530 - 100) and 595 ps. The tile's first clock tree confirms the 330 ps. Sign-off measures latency and skew one level at a time, so insertion and skew across the levels are checked by the project's own script on the flat design.
+The top's flops and the AXI flops are balanced to the tile flops. At the budget above their insertion delay lies between 430 ps (530 - 100) and 595 ps. The 330 ps is to be confirmed by the tile's first clock tree. Sign-off measures latency and skew one level at a time, and insertion and skew across the levels are checked on the flat design by a script of the project.
 
 Timing budgets
 --------------
@@ -489,7 +489,7 @@ The step therefore has 678 ps of logic with one carry chain. Skew between the la
 Ports of the top
 ~~~~~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers, so the insertion delay does not enter these budgets. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and every minimum delay is 0. The last column is the delay left inside the block after uncertainty (27 ps), setup (33 ps) or derated clock to QN (131.25 ps), and the 5% derate.
+Port delays count from the mean clock arrival at the port registers, and the insertion delay does not enter these budgets. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and all minimum delays are 0. The last column is the delay left inside the block after uncertainty (27 ps), setup (33 ps) or derated clock to QN (131.25 ps), and the 5% derate.
 
 .. list-table::
    :header-rows: 1
@@ -567,12 +567,12 @@ Power
 
 The tile's grid has M1 and M2 rails and M5 straps, and its supply pins are on the M5 straps. The top's grid has M8 and M9 straps, which reach the tiles' M5 straps and the spine's rails through via stacks with the cut pitches that the kit's via spacing needs.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's own run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The pitch of the top's M8 straps over the tiles is chosen from that result.
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The pitch of the top's M8 straps over the tiles is chosen from that result.
 
 Vt mix
 ------
 
-In each partition (the tile, and the top's own cells), SLVT cells must be at most 25% of the cells and RVT cells at least 30%. This is set by the channel card's thermal budget.
+In each partition (the tile, and the top without its tiles), SLVT cells must be at most 25% of the cells and RVT cells at least 30%. This is set by the channel card's thermal budget.
 
 .. list-table:: Planned Vt use
    :header-rows: 1
@@ -588,4 +588,4 @@ In each partition (the tile, and the top's own cells), SLVT cells must be at mos
    * - Logic on the trellis step that misses timing
      - LVT, then SLVT, within the 25% cap
 
-A leakage recovery stage runs after routing. It returns cells with slack to a higher threshold in the same footprint, which needs no new routing. A swap is kept only if the worst setup and hold slack of every mode and corner stay where they were before recovery, so recovery loses no timing to reach the mix. The mix of each partition is reported after recovery, and both levels must sign off with it met.
+A leakage recovery stage runs after routing. It returns cells with slack to a higher threshold in the same footprint, which needs no new routing. A swap is kept only if the worst setup and hold slack of each mode and corner stay where they were before recovery. Recovery therefore loses no timing to reach the mix. The mix of each partition is reported after recovery, and both levels must sign off with it met.
