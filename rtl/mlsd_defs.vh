@@ -1,0 +1,6 @@
+`ifndef MLSD_DEFS_VH
+`define MLSD_DEFS_VH
+
+`define MLSD_OVERLAP 6
+
+`endif
