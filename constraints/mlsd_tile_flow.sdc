@@ -1,0 +1,4 @@
+set clock_period 903.3
+source constraints/mlsd_tile_clock.sdc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+source constraints/mlsd_tile_ports.sdc
