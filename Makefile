@@ -107,7 +107,7 @@ check-floorplan-bad:
 		> $(TILE_WORK)/check_floorplan_bad.log 2>&1; status=$$?; cat $(TILE_WORK)/check_floorplan_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check_floorplan passed a bad settings file"; exit 1; fi; \
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(TILE_WORK)/check_floorplan_bad.log && \
-	grep -q "FAIL utilization target in the settings is 70" $(TILE_WORK)/check_floorplan_bad.log && \
+	grep -q "FAIL utilization target in the settings is 70.0%" $(TILE_WORK)/check_floorplan_bad.log && \
 	echo "check_floorplan failed on tests/cases/floorplan_bad_settings.mk, as it must"
 
 ci-tile-place: tile-global-place

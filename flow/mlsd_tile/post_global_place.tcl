@@ -1,0 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+stitch_scan_chain scan_in scan_out
+global_connect
+estimate_parasitics -placement
