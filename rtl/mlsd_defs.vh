@@ -1,6 +1,6 @@
 `ifndef MLSD_DEFS_VH
 `define MLSD_DEFS_VH
 
-`define MLSD_OVERLAP 6
+`define MLSD_OVERLAP 4
 
 `endif
