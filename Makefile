@@ -50,7 +50,7 @@ TILE_CTS := flow/mlsd_tile/post_cts.tcl
 TILE_VIEW_SCRIPTS := flow/mlsd_tile/views.tcl flow/mlsd_tile/views_sdc.tcl
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-views \
-	ci-tile-place check-floorplan check-floorplan-bad tile-clean
+	ci ci-tile-place check-floorplan check-floorplan-bad tile-clean
 
 tile-synth:
 	$(call staged,synth,$(TILE_RTL) $(TILE_CONFIG),$(DONT_USE_SYNTH),\
@@ -109,6 +109,9 @@ check-floorplan-bad:
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(TILE_WORK)/check_floorplan_bad.log && \
 	grep -q "FAIL utilization target in the settings is 70.0%" $(TILE_WORK)/check_floorplan_bad.log && \
 	echo "check_floorplan failed on tests/cases/floorplan_bad_settings.mk, as it must"
+
+# further checks join ci as prerequisites of their own
+ci: ci-tile-place
 
 ci-tile-place: tile-global-place
 	TILE_DB=$(TILE_RESULTS)/3_3_place_gp.odb TILE_SDC=constraints/mlsd_tile_flow.sdc TILE_LIBS='$(call TILE_LIBS,SLOW)' \

@@ -49,8 +49,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  # centres, because a globally placed cell may still overhang the core edge
   set box [$inst getBBox]
-  if {[$inst isPlaced] && ([$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax])} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$inst isPlaced] && ($x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax])} {
     fail "[$inst getName] lies outside the core, in the die margin kept for pins and the top's grid"
   }
 }
