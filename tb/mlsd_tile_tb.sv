@@ -6,7 +6,7 @@ module mlsd_tile_tb;
 
   localparam int DEPTH = 64;
 
-  bit clk;
+  bit clk = 1'b0;
   bit clk_en;
   bit [7*W-1:0] win_samples;
   bit [OVERLAP-1:0] win_right_valid;
@@ -31,7 +31,7 @@ module mlsd_tile_tb;
   // run settings
   string test_name;
   int seed;
-  int cycles;
+  int cycles = 20000;
   real period_ns;
 
   // what the tile captured, by gated edge
@@ -40,7 +40,7 @@ module mlsd_tile_tb;
   reference_set_t captured_references[DEPTH];
   int gated_edges;
   bit [11:0] expected;
-  bit expected_defined;
+  bit expected_defined = 1'b0;
   int compared;
   int cycle;
   bit failed;
