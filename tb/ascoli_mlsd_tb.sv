@@ -1049,12 +1049,13 @@ module ascoli_mlsd_tb;
     wait_cycles(LATENCY_CONTINUOUS + 30);
     if (triggers != triggers_before + 2 || last_trigger_index != 11) fail("the pattern split across a gap did not trigger");
 
-    // noisy blocks released without their right overlap, the pattern at lanes 90 to 95
+    // noisy blocks released without their right overlap, the pattern at lanes 90 to 95; the tap
+    // makes each branch metric depend on the predecessor, so the missing steps can move a survivor
     set_control(1'b0, 1'b0, 1'b0);
     pattern = random_pattern();
-    configure(LEVELS_RESET, 6'd0, pattern, 32'hFC00_0000, '0);
-    set_channel(LEVELS_RESET, 0, 18);
-    set_control(1'b1, 1'b0, 1'b0);
+    configure(LEVELS_RESET, 6'd16, pattern, 32'hFC00_0000, '0);
+    set_channel(LEVELS_RESET, 16, 16);
+    set_control(1'b1, 1'b0, 1'b1);
     wait_armed(1'b1);
     triggers_before = triggers;
     repeat (60) begin
@@ -1063,7 +1064,7 @@ module ascoli_mlsd_tb;
     end
     wait_cycles(60 * 4 + LATENCY_CONTINUOUS + 10);
     $display("%0d triggers from 60 noisy blocks without their right overlap", triggers - triggers_before);
-    if (triggers - triggers_before < 20) fail("too few triggers from blocks without their right overlap");
+    if (triggers - triggers_before < 10) fail("too few triggers from blocks without their right overlap");
     set_channel(LEVELS_RESET, 0, 0);
 
     // holdoff counts valid blocks, with gaps between them
