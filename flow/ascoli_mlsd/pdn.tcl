@@ -1,0 +1,22 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine rails under M9 straps, which carry the block's supply pins
+# The kit's spacing rules above M6 break pdngen's default via arrays, so every
+# connection to M8 or M9 gets a cut pitch wide enough for V8.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 20 -offset 4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
+
+# M8 straps over each tile, stacked down onto its M5 straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlsd_tile \
+    -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 2.4 -pitch 20 -offset 4
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
