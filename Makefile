@@ -84,15 +84,15 @@ TILE_LIBS = $(shell $(TILE_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_F
 
 # views for the top, one corner to a session
 TILE_VIEW_STAGE ?= 6_final
-TILE_VIEW_RUN = cd $(PROJECT_DIR) && mkdir -p $(TILE_VIEWS) && \
-	TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_VIEWS=$(TILE_VIEWS) \
-	openroad -no_init -threads $(NUM_CORES) -exit -no_splash
+TILE_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_VIEWS=$(TILE_VIEWS) \
+	openroad -no_init -threads $(NUM_CORES) -exit -no_splash flow/mlsd_tile/views.tcl
 
 tile-views:
+	@mkdir -p $(TILE_VIEWS)
 	$(call staged,views,$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_VIEW_SCRIPTS),$(TILE_VIEW_STAGE),\
-		( $(TILE_VIEW_RUN) flow/mlsd_tile/views.tcl -log $(TILE_VIEWS)/lef.log && \
-		  TILE_CORNER=slow TILE_LIBS='$(call TILE_LIBS,SLOW)' $(TILE_VIEW_RUN) flow/mlsd_tile/views.tcl -log $(TILE_VIEWS)/slow.log && \
-		  TILE_CORNER=fast TILE_LIBS='$(call TILE_LIBS,FAST)' $(TILE_VIEW_RUN) flow/mlsd_tile/views.tcl -log $(TILE_VIEWS)/fast.log ))
+		( $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/lef.log && \
+		  TILE_CORNER=slow TILE_LIBS='$(call TILE_LIBS,SLOW)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/slow.log && \
+		  TILE_CORNER=fast TILE_LIBS='$(call TILE_LIBS,FAST)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/fast.log ))
 
 # checks
 TILE_CHECK_SETTINGS ?= flow/mlsd_tile/config.mk
