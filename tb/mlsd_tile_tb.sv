@@ -135,7 +135,7 @@ module mlsd_tile_tb;
     end
     if (cycle >= cycles) begin
       if (compared < cycles / 4) fail($sformatf("only %0d compares", compared));
-      $display("compared %0d windows over %0d cycles (%0d gated edges)", compared, cycle, gated_edges);
+      $display("dec_symbols compared in %0d of %0d cycles (%0d gated edges)", compared, cycle, gated_edges);
       $display("BENCH PASS");
       $finish;
     end
