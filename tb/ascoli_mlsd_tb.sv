@@ -745,6 +745,8 @@ module ascoli_mlsd_tb;
     longint first_edge;
     longint window;
     longint counted;
+    realtime window_from;
+    realtime window_to;
     bit [31:0] data;
     watchdog_cycles = 8000;
     start_up();
@@ -756,9 +758,11 @@ module ascoli_mlsd_tb;
 
     first_triggers = triggers;
     first_edge = clock_edges;
+    window_from = $realtime;
     wait_cycles(1024);
     window = clock_edges - first_edge;
     counted = triggers - first_triggers;
+    window_to = $realtime;
 
     for (int period = 0; period < 12; period++) begin
       wait_cycles(256);
@@ -774,6 +778,8 @@ module ascoli_mlsd_tb;
     else $display("FIGURE symbols_per_cycle %.3f", real'(counted * LANES) / real'(window));
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE overlap %0d", OVERLAP);
+    $display("FIGURE steady_from_ns %0d", longint'(window_from));
+    $display("FIGURE steady_to_ns %0d", longint'(window_to));
     finish_run(1000);
   endtask
 
