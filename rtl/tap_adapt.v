@@ -1,0 +1,200 @@
+module tap_adapt (
+    input  wire         clk,
+    input  wire         core_rst_n,
+    input  wire         armed,
+    input  wire         ctrl_adapt,
+    input  wire         arm_load,
+    input  wire         ctrl_tap_load,
+    input  wire [5:0]   tap_start,
+    input  wire [51:0]  arm_products,
+    input  wire         dec_valid,
+    input  wire [11:0]  decisions,
+    input  wire [41:0]  samples,
+    input  wire [127:0] refs,
+    input  wire [27:0]  levels,
+    input  wire [1:0]   history_last,
+    input  wire         history_valid,
+    output reg  [5:0]   tap,
+    output wire [51:0]  products
+);
+
+    reg         [5:0]  up;
+    reg         [5:0]  down;
+    reg         [5:0]  term_up;
+    reg         [5:0]  term_down;
+    reg                term_valid;
+    wire        [1:0]  up_low;
+    wire        [1:0]  up_high;
+    wire        [1:0]  down_low;
+    wire        [1:0]  down_high;
+    wire        [2:0]  up_count;
+    wire        [2:0]  down_count;
+    wire signed [3:0]  term_sum;
+    reg  signed [11:0] period_sum;
+    reg         [7:0]  period_count;
+    wire signed [11:0] period_total;
+    wire        [4:0]  small_base;
+    wire        [4:0]  small_up;
+    wire        [4:0]  small_down;
+    wire        [4:0]  small_partial;
+    wire        [4:0]  small_carry;
+    wire signed [4:0]  small_total;
+    wire               large_positive;
+    wire               large_negative;
+    wire               total_positive;
+    wire               total_negative;
+    wire               period_end;
+    wire        [5:0]  tap_above;
+    wire        [5:0]  tap_below;
+    wire        [5:0]  tap_next;
+    wire               tap_up;
+    wire               tap_down;
+    wire               adapting;
+
+    reg        [1:0] previous;
+    reg        [1:0] current;
+    reg signed [7:0] sample;
+    reg signed [7:0] reference;
+    reg        [6:0] level;
+    reg              level_positive;
+    reg              level_negative;
+    reg              above;
+    reg              below;
+
+    integer k;
+
+    genvar i;
+
+    assign adapting = armed & ctrl_adapt;
+
+    // sign of the error times the sign of the predecessor level, per lane
+    always @(*) begin
+        for (k = 0; k < 6; k = k + 1) begin
+            if (k == 0) begin
+                previous = history_last;
+            end else begin
+                previous = decisions[2*k-2 +: 2];
+            end
+            current = decisions[2*k +: 2];
+            sample = {samples[7*k+6], samples[7*k +: 7]};
+            reference = refs[8*{previous, current} +: 8];
+            level = levels[7*previous +: 7];
+            level_negative = level[6];
+            level_positive = ~level[6] & |level[5:0];
+            above = sample > reference;
+            below = sample < reference;
+            up[k] = (above & level_positive) | (below & level_negative);
+            down[k] = (above & level_negative) | (below & level_positive);
+        end
+        up[0] = up[0] & history_valid;
+        down[0] = down[0] & history_valid;
+    end
+
+    // lane terms of each decision cycle, summed in the next cycle
+    always @(posedge clk) begin
+        if (!core_rst_n || !adapting || !dec_valid) begin
+            term_up <= 6'd0;
+            term_down <= 6'd0;
+            term_valid <= 1'b0;
+        end else begin
+            term_up <= up;
+            term_down <= down;
+            term_valid <= 1'b1;
+        end
+    end
+
+    // lane counts, each from two full adders
+    assign up_low = {term_up[0] & term_up[1] | term_up[0] & term_up[2] | term_up[1] & term_up[2], term_up[0] ^ term_up[1] ^ term_up[2]};
+    assign up_high = {term_up[3] & term_up[4] | term_up[3] & term_up[5] | term_up[4] & term_up[5], term_up[3] ^ term_up[4] ^ term_up[5]};
+    assign down_low = {term_down[0] & term_down[1] | term_down[0] & term_down[2] | term_down[1] & term_down[2], term_down[0] ^ term_down[1] ^ term_down[2]};
+    assign down_high = {term_down[3] & term_down[4] | term_down[3] & term_down[5] | term_down[4] & term_down[5], term_down[3] ^ term_down[4] ^ term_down[5]};
+    assign up_count = {1'b0, up_low} + {1'b0, up_high};
+    assign down_count = {1'b0, down_low} + {1'b0, down_high};
+    assign term_sum = {1'b0, up_count} - {1'b0, down_count};
+
+    // period of 256 decisions
+    assign period_total = period_sum + {{8{term_sum[3]}}, term_sum};
+    assign period_end = adapting & term_valid & (period_count == 8'd255);
+
+    always @(posedge clk) begin
+        if (!core_rst_n || !adapting) begin
+            period_sum <= 12'sd0;
+            period_count <= 8'd0;
+        end else if (term_valid) begin
+            if (period_count == 8'd255) begin
+                period_sum <= 12'sd0;
+            end else begin
+                period_sum <= period_total;
+            end
+            period_count <= period_count + 8'd1;
+        end
+    end
+
+    // The direction of a step is taken without the full sum. A period sum
+    // beyond the reach of one term decides alone, and otherwise its low bits
+    // are exact, so a five-bit sum with the term gives the sign.
+    assign large_positive = period_sum > 12'sd6;
+    assign large_negative = period_sum < -12'sd6;
+
+    // one row of full adders and one carry chain, the inverted down count
+    // taking its +1 in the free carry bit
+    assign small_base = {period_sum[3], period_sum[3:0]};
+    assign small_up = {2'd0, up_count};
+    assign small_down = ~{2'd0, down_count};
+    assign small_partial = small_base ^ small_up ^ small_down;
+    assign small_carry = {(small_base[3:0] & small_up[3:0]) | (small_base[3:0] & small_down[3:0]) | (small_up[3:0] & small_down[3:0]), 1'b1};
+    assign small_total = small_partial + small_carry;
+    assign total_positive = large_positive | (~large_negative & (small_total > 5'sd0));
+    assign total_negative = large_negative | (~large_positive & (small_total < 5'sd0));
+
+    // working tap
+    assign tap_up = period_end & total_positive & (tap != 6'd63);
+    assign tap_down = period_end & total_negative & (tap != 6'd0);
+
+    // both neighbours are formed ahead of the late step decision
+    assign tap_above = tap + 6'd1;
+    assign tap_below = tap - 6'd1;
+    assign tap_next = ({6{tap_up}} & tap_above) | ({6{tap_down}} & tap_below) | ({6{~tap_up & ~tap_down}} & tap);
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            tap <= 6'd0;
+        end else if (arm_load && ctrl_tap_load) begin
+            tap <= tap_start;
+        end else begin
+            tap <= tap_next;
+        end
+    end
+
+    // The products tap * LEVEL[i] follow the tap, so that the references need
+    // no multiplier. An arm loads them from the register file, and a step adds
+    // or subtracts the level, both sums formed ahead of the step decision.
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : predecessor
+            wire [12:0] level_wide;
+            wire [12:0] product_above;
+            wire [12:0] product_below;
+            wire [12:0] product_next;
+
+            reg  [12:0] product;
+
+            assign level_wide = {{6{levels[7*i+6]}}, levels[7*i +: 7]};
+            assign product_above = product + level_wide;
+            assign product_below = product - level_wide;
+            assign product_next = ({13{tap_up}} & product_above) | ({13{tap_down}} & product_below) | ({13{~tap_up & ~tap_down}} & product);
+
+            always @(posedge clk) begin
+                if (!core_rst_n) begin
+                    product <= 13'd0;
+                end else if (arm_load) begin
+                    product <= arm_products[13*i +: 13];
+                end else begin
+                    product <= product_next;
+                end
+            end
+
+            assign products[13*i +: 13] = product;
+        end
+    endgenerate
+
+endmodule
