@@ -78,7 +78,7 @@ tile-route: tile-cts
 
 tile-final: tile-route
 	$(call staged,final,$(TILE_STAMPS)/route,$(DONT_USE_LAYOUT),\
-		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish)
+		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish do-gds)
 
 TILE_LIBS = $(shell $(TILE_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
