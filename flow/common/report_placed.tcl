@@ -1,4 +1,4 @@
-# cell count and Vt mix of the logic (taps and fill left out), area and utilization
+# cell count and Vt mix of the logic (taps and fill left out), area, and utilization with taps
 proc report_cell_mix {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -8,8 +8,9 @@ proc report_cell_mix {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
     set all_area [expr {$all_area + $area}]
-    if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    if {[string match {TAPCELL*} [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
       dict incr counts $vt
