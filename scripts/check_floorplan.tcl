@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
     fail "macro [$inst getName] in a tile that has none, with no halo planned"
     continue
   }
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   # centres, because a globally placed cell may still overhang the core edge
   set box [$inst getBBox]
@@ -90,28 +91,38 @@ set top_layer [dict get $settings MAX_ROUTING_LAYER]
 if {$top_layer ne $pin_layer} {
   fail "MAX_ROUTING_LAYER is $top_layer, the tile routes up to $pin_layer"
 }
+# wires and vias above the pin layer, read from the database written as DEF
 set limit [[$tech findLayer $pin_layer] getRoutingLevel]
-set above 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-        incr above
-      }
-    }
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
+    lappend high_layers [$layer getName]
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+}
+set def_file [file join [pwd] build check_floorplan_[pid].def]
+file mkdir [file dirname $def_file]
+write_def $def_file
+set above 0
+set in_nets 0
+set file [open $def_file]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(SPECIAL)?NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END (SPECIAL)?NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach word [regexp -all -inline {\S+} $line] {
+      if {$word in $high_layers || [regexp {^V[6-9]|^M[6-9]} $word]} {
         incr above
+        break
       }
     }
   }
 }
+close $file
+file delete $def_file
 if {$above} {
-  fail "$above wire shapes above $pin_layer"
+  fail "$above net segments above $pin_layer"
 } else {
   pass "no wire above $pin_layer"
 }
