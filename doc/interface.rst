@@ -103,7 +103,7 @@ Both resets are synchronous and active low, and each can be asserted alone or wi
 
 ``s_axil_aresetn`` is registered at the pin in the AXI domain, and the registered value is the AXI domain's reset. It returns every AXI4-Lite register to its reset value, which clears ``CTRL.ARM`` and so disarms the trigger. ``s_axil_aresetn`` must be low for at least one ``s_axil_aclk`` cycle, which resets every AXI-domain register at one edge and holds ``CTRL.ARM`` low until it is written again.
 
-At every AXI edge the AXI domain registers ``s_axil_aresetn`` as its own reset, and registers whether any of the five core reset stages is asserted. No AXI4-Lite channel is ready in an AXI cycle in which either of these registers shows a reset. The core's internal reset is asserted only from the fourth core edge after ``rst_n`` is first seen low, so it starts after the last transfer that could have been accepted, and it ends before the first transfer that can be accepted again. If ``f`` is the first core edge that samples ``rst_n`` high, the channels are ready again from the first ``s_axil_aclk`` edge at or after core edge ``f + 5``. A transfer that was accepted but not completed when a reset begins is abandoned: ``bvalid`` and ``rvalid`` are low while the AXI domain is in reset. A reset of the core alone does not abandon an AXI response that is already valid.
+At every AXI edge the AXI domain registers ``s_axil_aresetn`` as its own reset, and registers whether any of the five core reset stages is asserted. No AXI4-Lite channel is ready in an AXI cycle in which either of these registers shows a reset. The core's internal reset is asserted only from the fourth core edge after ``rst_n`` is first seen low, so it starts after the last transfer that could have been accepted, and it ends before the first transfer that can be accepted again. If ``f`` is the first core edge that samples ``rst_n`` high, the channels are ready again from the first ``s_axil_aclk`` edge at or after core edge ``f + 5``. A transfer that was accepted but not completed when a reset of the AXI domain begins is abandoned. ``bvalid`` and ``rvalid`` are cleared at the AXI edge that samples ``s_axil_aresetn`` low, so they are low in every cycle in which the AXI domain's reset register is set. A reset of the core alone does not abandon an AXI response that is already valid.
 
 A reset of the core alone clears the trigger state, the decision history, the tap and the trigger count, and leaves the AXI4-Lite registers as they are. When it ends with ``CTRL.ARM`` still set, the core arms again as if ``ARM`` had just been written, and the working copies are loaded afresh. A reset of the AXI domain alone clears ``CTRL.ARM``, and the core disarms at the next core edge.
 
@@ -162,7 +162,7 @@ The tap adapts in cycles in which ``armed`` and ``CTRL.ADAPT`` are both high (ad
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 and ignore writes. Every response is OKAY. ``s_axil_wstrb`` selects the bytes written. Fields not listed read as 0.
+Addresses are byte addresses of 32-bit registers, decoded on all 8 bits. Unlisted addresses, and addresses that are not a multiple of 4, read as 0 and ignore writes. Every response is OKAY. ``s_axil_wstrb`` selects the bytes written. Fields not listed read as 0.
 
 .. list-table::
    :header-rows: 1
