@@ -1,0 +1,58 @@
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE)
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_TILE_RESULTS ?= build/mlsd_tile/results/asap7/mlsd_tile/base
+CHECK_TOP_RESULTS ?= build/ascoli_mlsd/results/asap7/ascoli_mlsd/base
+CHECK_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_MODEL_LIBRARIES = $(foreach file,$(wildcard $(CHECK_MODELS)/asap7sc7p5t_*_RVT_*.v) $(CHECK_MODELS)/empty.v,-l $(file))
+
+# the kit's Liberty of a corner (SLOW or FAST), as the tile's flow reads it
+CHECK_LIBS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/mlsd_tile/config.mk -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+# sign-off's own parasitics of a level and corner when newer than its database, else the flow's
+CHECK_SPEF = $(shell spef=build/signoff-full/$(1)/parasitics/$(2).spef; \
+	if [ -f $$spef ] && [ $$spef -nt $(3)/6_final.odb ]; then echo $$spef; else echo $(3)/6_final.spef; fi)
+
+# fails naming the first missing file
+define check_inputs
+	@for file in $(1); do \
+		if [ ! -f $$file ]; then echo "$(2): FAIL, $$file is missing"; exit 1; fi; \
+	done
+endef
+
+# vt mix of each partition
+VT_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
+VT_TOP_DB ?= $(CHECK_TOP_RESULTS)/6_final.odb
+
+.PHONY: check-vt check-vt-bad
+
+# $(1) partition, $(2) database; sets status to 1 on a failure
+define vt_mix
+	if [ ! -f $(2) ]; then echo "vt_mix: $(1): FAIL, $(2) is missing"; status=1; \
+	else \
+		VT_PARTITION=$(1) VT_DB=$(2) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_vt.tcl \
+			> $(CHECK_DIR)/vt/$(1).log 2>&1 || status=1; \
+		grep -E '^(vt_mix|FAIL)|ERROR' $(CHECK_DIR)/vt/$(1).log; \
+	fi
+endef
+
+check-vt:
+	@mkdir -p $(CHECK_DIR)/vt
+	@status=0; \
+	$(call vt_mix,mlsd_tile,$(VT_TILE_DB)); \
+	$(call vt_mix,ascoli_mlsd,$(VT_TOP_DB)); \
+	exit $$status
+
+check-vt-bad:
+	@mkdir -p $(CHECK_DIR)/vt
+	VT_DB=$(CHECK_DIR)/vt/vt_bad_mix.odb openroad -no_init -no_splash -exit tests/cases/vt_bad_mix.tcl \
+		> $(CHECK_DIR)/vt/vt_bad_mix_create.log 2>&1
+	@status=0; $(call vt_mix,vt_bad_mix,$(CHECK_DIR)/vt/vt_bad_mix.odb); \
+	if [ $$status -eq 0 ]; then echo "check_vt.tcl passed tests/cases/vt_bad_mix.tcl"; exit 1; fi; \
+	grep -q '^FAIL vt_bad_mix: SLVT 30.0% of cells' $(CHECK_DIR)/vt/vt_bad_mix.log && \
+	grep -q '^FAIL vt_bad_mix: RVT 20.0% of cells' $(CHECK_DIR)/vt/vt_bad_mix.log && \
+	echo "check_vt.tcl failed on tests/cases/vt_bad_mix.tcl, as it must"
