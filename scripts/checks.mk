@@ -24,6 +24,35 @@ define check_inputs
 	done
 endef
 
+# four-state simulation of the top RTL
+XPROP_RTL ?= rtl
+XPROP_DIR ?= $(CHECK_DIR)/xprop
+
+.PHONY: check-xprop check-xprop-bad
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	tclsh scripts/cell_flavours.tcl $(XPROP_DIR)/cell_flavours.v ICGx2_ASAP7_75t_SL
+	@echo "xprop: $(XPROP_RTL) compiled with the kit's RVT models from $(CHECK_MODELS)"
+	@iverilog -g2012 -I $(XPROP_RTL) -s ascoli_mlsd_xprop_tb -o $(XPROP_DIR)/xprop.vvp \
+		tb/ascoli_mlsd_xprop_tb.v $(XPROP_RTL)/*.v $(XPROP_DIR)/cell_flavours.v $(CHECK_MODEL_LIBRARIES) 2>&1 \
+		| grep -v 'sorry: ifnone' || true
+	@test -f $(XPROP_DIR)/xprop.vvp
+	@vvp -n $(XPROP_DIR)/xprop.vvp > $(XPROP_DIR)/xprop.log 2>&1; cat $(XPROP_DIR)/xprop.log
+	@tail -n 2 $(XPROP_DIR)/xprop.log | grep -qx 'xprop: PASS'
+
+check-xprop-bad:
+	rm -rf $(CHECK_DIR)/xprop_bad
+	mkdir -p $(CHECK_DIR)/xprop_bad
+	cp -r rtl $(CHECK_DIR)/xprop_bad/rtl
+	patch -p1 -d $(CHECK_DIR)/xprop_bad < tests/cases/xprop_trig_index_no_reset.patch
+	@if $(CHECK_MAKE) check-xprop XPROP_RTL=$(CHECK_DIR)/xprop_bad/rtl XPROP_DIR=$(CHECK_DIR)/xprop_bad \
+		> $(CHECK_DIR)/xprop_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/xprop_bad/make.log; echo "check-xprop passed with trig_index unreset"; exit 1; fi; \
+	grep '^xprop:' $(CHECK_DIR)/xprop_bad/xprop.log; \
+	grep -q '^xprop: trig_index unknown' $(CHECK_DIR)/xprop_bad/xprop.log && \
+	echo "check-xprop failed on tests/cases/xprop_trig_index_no_reset.patch, as it must"
+
 # vt mix of each partition
 VT_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
 VT_TOP_DB ?= $(CHECK_TOP_RESULTS)/6_final.odb
