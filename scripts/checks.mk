@@ -53,6 +53,53 @@ check-xprop-bad:
 	grep -q '^xprop: trig_index unknown' $(CHECK_DIR)/xprop_bad/xprop.log && \
 	echo "check-xprop failed on tests/cases/xprop_trig_index_no_reset.patch, as it must"
 
+# scan shift through every chain of a final netlist
+# $(1) top module, $(2) its clock ports, $(3) netlists, top first, $(4) work folder
+define scan_shift
+	$(call check_inputs,$(3),scan $(1))
+	@mkdir -p $(4)
+	@SCAN_TOP=$(1) SCAN_CLOCKS='$(2)' SCAN_NETLISTS='$(3)' SCAN_LIBS='$(call CHECK_LIBS,SLOW)' SCAN_OUT_DIR=$(4) \
+		sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_chains.tcl > $(4)/chains.log 2>&1; \
+		status=$$?; cat $(4)/chains.log; exit $$status
+	tclsh scripts/cell_flavours.tcl $(4)/cell_flavours.v $(foreach netlist,$(3),-netlist $(netlist))
+	@echo "scan: $(1) compiled with the kit's RVT models from $(CHECK_MODELS)"
+	@iverilog -g2012 -I $(4) -s scan_shift_tb -o $(4)/scan.vvp \
+		scripts/scan_shift_tb.v $(3) $(4)/cell_flavours.v $(CHECK_MODEL_LIBRARIES) 2>&1 | grep -v 'sorry: ifnone' || true
+	@test -f $(4)/scan.vvp
+	@start=$$(date +%s); vvp -n $(4)/scan.vvp > $(4)/scan.log 2>&1; \
+		cat $(4)/scan.log; echo "scan: $(1) simulated in $$(( $$(date +%s) - start )) s"
+	@tail -n 2 $(4)/scan.log | grep -qx 'scan: PASS'
+endef
+
+SCAN_TILE_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+
+.PHONY: check-scan check-scan-tile check-scan-top check-scan-bad
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(call scan_shift,mlsd_tile,clk,$(SCAN_TILE_NETLIST),$(CHECK_DIR)/scan/mlsd_tile)
+
+check-scan-top:
+	$(call scan_shift,ascoli_mlsd,clk s_axil_aclk,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),$(CHECK_DIR)/scan/ascoli_mlsd)
+
+# one link cut, which the trace must refuse, and one scan enable tied low,
+# which only the shift itself shows
+check-scan-bad:
+	$(call check_inputs,$(SCAN_TILE_NETLIST),scan mlsd_tile)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@status=0; for case in scan_link_tied scan_enable_tied; do \
+		sed -f tests/cases/$$case.sed $(SCAN_TILE_NETLIST) > $(CHECK_DIR)/scan_bad/$$case.v; \
+		if $(CHECK_MAKE) check-scan-tile SCAN_TILE_NETLIST=$(CHECK_DIR)/scan_bad/$$case.v \
+			CHECK_DIR=$(CHECK_DIR)/scan_bad/$$case > $(CHECK_DIR)/scan_bad/$$case.log 2>&1; then \
+			cat $(CHECK_DIR)/scan_bad/$$case.log; echo "check-scan passed tests/cases/$$case.sed"; status=1; \
+		else \
+			grep -E '^(FAIL|scan:|ok )' $(CHECK_DIR)/scan_bad/$$case.log; \
+			echo "check-scan failed on tests/cases/$$case.sed, as it must"; \
+		fi; \
+	done; exit $$status
+
 # vt mix of each partition
 VT_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
 VT_TOP_DB ?= $(CHECK_TOP_RESULTS)/6_final.odb
