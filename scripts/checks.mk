@@ -132,3 +132,29 @@ check-vt-bad:
 	grep -q '^FAIL vt_bad_mix: SLVT 30.0% of cells' $(CHECK_DIR)/vt/vt_bad_mix.log && \
 	grep -q '^FAIL vt_bad_mix: RVT 20.0% of cells' $(CHECK_DIR)/vt/vt_bad_mix.log && \
 	echo "check_vt.tcl failed on tests/cases/vt_bad_mix.tcl, as it must"
+
+# top floorplan geometry and tile utilization
+TOP_FLOORPLAN_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb
+TOP_FLOORPLAN_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
+
+.PHONY: check-top-floorplan check-top-floorplan-bad
+
+check-top-floorplan:
+	$(call check_inputs,$(TOP_FLOORPLAN_DB) $(TOP_FLOORPLAN_TILE_DB),check_top_floorplan)
+	@mkdir -p $(CHECK_DIR)/top_floorplan
+	@TOP_DB=$(TOP_FLOORPLAN_DB) TILE_DB=$(TOP_FLOORPLAN_TILE_DB) openroad -no_init -no_splash -threads $(CHECK_THREADS) \
+		-exit scripts/check_top_floorplan.tcl > $(CHECK_DIR)/top_floorplan/check.log 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|check_top_floorplan)|ERROR|^Error' $(CHECK_DIR)/top_floorplan/check.log; exit $$status
+
+check-top-floorplan-bad:
+	$(call check_inputs,$(TOP_FLOORPLAN_DB),check_top_floorplan)
+	@mkdir -p $(CHECK_DIR)/top_floorplan_bad
+	TOP_DB=$(TOP_FLOORPLAN_DB) BAD_DB=$(CHECK_DIR)/top_floorplan_bad/$(notdir $(TOP_FLOORPLAN_DB)) \
+		openroad -no_init -no_splash -exit tests/cases/top_floorplan_bad.tcl > $(CHECK_DIR)/top_floorplan_bad/create.log 2>&1
+	@if $(CHECK_MAKE) check-top-floorplan TOP_FLOORPLAN_DB=$(CHECK_DIR)/top_floorplan_bad/$(notdir $(TOP_FLOORPLAN_DB)) \
+		CHECK_DIR=$(CHECK_DIR)/top_floorplan_bad > $(CHECK_DIR)/top_floorplan_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/top_floorplan_bad/make.log; echo "check_top_floorplan passed a bad placement"; exit 1; fi; \
+	cat $(CHECK_DIR)/top_floorplan_bad/make.log; \
+	grep -q '^FAIL tile.*3.* R0 firm, expected fixed in the north row in MX' $(CHECK_DIR)/top_floorplan_bad/make.log && \
+	grep -q '^FAIL south row channels' $(CHECK_DIR)/top_floorplan_bad/make.log && \
+	echo "check_top_floorplan failed on tests/cases/top_floorplan_bad.tcl, as it must"
