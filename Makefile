@@ -89,10 +89,11 @@ TILE_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DB=$(TILE_RESULTS
 
 tile-views:
 	@mkdir -p $(TILE_VIEWS)
-	$(call staged,views,$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_VIEW_SCRIPTS),$(TILE_VIEW_STAGE),\
+	$(call staged,views,$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_VIEW_SCRIPTS),$(TILE_VIEW_STAGE) slow fast typical,\
 		( $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/lef.log && \
 		  TILE_CORNER=slow TILE_LIBS='$(call TILE_LIBS,SLOW)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/slow.log && \
-		  TILE_CORNER=fast TILE_LIBS='$(call TILE_LIBS,FAST)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/fast.log ))
+		  TILE_CORNER=fast TILE_LIBS='$(call TILE_LIBS,FAST)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/fast.log && \
+		  TILE_CORNER=typical TILE_LIBS='$(call TILE_LIBS,TC_NLDM)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/typical.log ))
 
 # checks
 TILE_CHECK_SETTINGS ?= flow/mlsd_tile/config.mk
@@ -111,7 +112,7 @@ check-floorplan-bad:
 	echo "check_floorplan failed on tests/cases/floorplan_bad_settings.mk, as it must"
 
 # further checks join ci as prerequisites of their own
-ci: ci-tile-place
+ci: ci-tile-place ci-function-tile ci-function-top ci-early-tile ci-early-top
 
 ci-tile-place: tile-global-place
 	TILE_DB=$(TILE_RESULTS)/3_3_place_gp.odb TILE_SDC=constraints/mlsd_tile_flow.sdc TILE_LIBS='$(call TILE_LIBS,SLOW)' \
@@ -123,3 +124,4 @@ tile-clean:
 	rm -rf $(TILE_WORK)
 
 -include flow/ascoli_mlsd/top.mk
+include mk/ci.mk

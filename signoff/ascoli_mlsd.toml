@@ -2,16 +2,19 @@ include = "signoff/ascoli_mlsd.limits.toml"
 design = "designs/ascoli_mlsd.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/base/1_2_yosys.v"
-odb = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/base/6_final.odb"
-gds = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/base/6_final.gds"
+synth = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/$variant/1_2_yosys.v"
+odb = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/$variant/6_final.odb"
+gds = "build/ascoli_mlsd/results/asap7/ascoli_mlsd/$variant/6_final.gds"
 
 [[macro]]
 name = "mlsd_tile"
 lef = "build/mlsd_tile/views/mlsd_tile.lef"
 gds = "build/mlsd_tile/results/asap7/mlsd_tile/base/6_final.gds"
-lib = { slow = "build/mlsd_tile/views/mlsd_tile_slow.lib", fast = "build/mlsd_tile/views/mlsd_tile_fast.lib" }
+lib = { slow = "build/mlsd_tile/views/mlsd_tile_slow.lib", typical = "build/mlsd_tile/views/mlsd_tile_typical.lib", fast = "build/mlsd_tile/views/mlsd_tile_fast.lib" }
 
 [[mode]]
 name = "func"
