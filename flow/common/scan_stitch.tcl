@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] netlist.tcl]
 
 # One chain in a U: down the west half in serpentine bands, then up the east half,
 # so that it starts and ends near the scan pins on the north edge.
-proc stitch_scan_chain {in_port out_port} {
+proc stitch_scan_chain {in_port out_port buffer_cell} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -57,6 +57,7 @@ proc stitch_scan_chain {in_port out_port} {
 
   # the last QN replaces the tie that held scan_out low in the RTL
   set sink [$block findBTerm $out_port]
+  set sink_is_port 1
   set tied [$sink getNet]
   while {1} {
     set driver [net_driver $tied]
@@ -65,6 +66,7 @@ proc stitch_scan_chain {in_port out_port} {
     }
     if {![is_buffer [$driver getInst]]} break
     set sink [[$driver getInst] findITerm A]
+    set sink_is_port 0
     set tied [$sink getNet]
   }
   set tie [$driver getInst]
@@ -72,6 +74,16 @@ proc stitch_scan_chain {in_port out_port} {
     utl::error FLW 922 "$out_port is driven by [$tie getName], not a tie cell"
   }
   $sink disconnect
+  if {$sink_is_port} {
+    # the last QN also feeds logic, so the port gets a buffer of its own
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${out_port}_buffer"]
+    set box [[lindex $chain end] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${out_port}_buffered"]
+    [$buffer findITerm Y] connect $net
+  }
   $sink connect $net
   if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
     odb::dbInst_destroy $tie

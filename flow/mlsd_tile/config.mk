@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER     = M5
 # placement
 export PLACE_DENSITY       ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/mlsd_tile/post_global_place.tcl
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/mlsd_tile/post_detail_place.tcl
 
 # clock tree
