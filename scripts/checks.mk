@@ -133,6 +133,59 @@ check-vt-bad:
 	grep -q '^FAIL vt_bad_mix: RVT 20.0% of cells' $(CHECK_DIR)/vt/vt_bad_mix.log && \
 	echo "check_vt.tcl failed on tests/cases/vt_bad_mix.tcl, as it must"
 
+# flat sta sessions, one for each corner and mode
+# $(1) design, $(2) netlists, top first, $(3) the design's own parasitics, slow then fast,
+# $(4) the tile's parasitics for its instances, slow then fast, $(5) modes, $(6) script, $(7) work folder
+define flat_sessions
+	$(call check_inputs,$(2) $(3) $(4),$(basename $(notdir $(6))) $(1))
+	@mkdir -p $(7)
+	@status=0; \
+	slow_libs='$(call CHECK_LIBS,SLOW)'; fast_libs='$(call CHECK_LIBS,FAST)'; \
+	slow_spef='$(word 1,$(3))'; fast_spef='$(word 2,$(3))'; \
+	slow_block_spef='$(word 1,$(4))'; fast_block_spef='$(word 2,$(4))'; \
+	for corner in slow fast; do for mode in $(5); do \
+		eval libs=\$$$${corner}_libs spef=\$$$${corner}_spef block_spef=\$$$${corner}_block_spef; \
+		log=$(7)/$${mode}_$${corner}.log; \
+		FLAT_DESIGN=$(1) FLAT_BLOCK=mlsd_tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+		FLAT_NETLISTS='$(2)' FLAT_SPEF=$$spef FLAT_BLOCK_SPEF=$$block_spef \
+		FLAT_SDC=constraints/$(1)_$$mode.sdc FLAT_EXTRA_SDC='$(FLAT_EXTRA_SDC)' FLAT_REPORTS=$(7) \
+			sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(6) > $$log 2>&1 || status=1; \
+		grep -E '^(flat|clock_tree|FAIL)|^Error' $$log; \
+	done; done; \
+	exit $$status
+endef
+
+TILE_SPEFS = $(call CHECK_SPEF,mlsd_tile,SS,$(CHECK_TILE_RESULTS)) $(call CHECK_SPEF,mlsd_tile,FF,$(CHECK_TILE_RESULTS))
+TOP_SPEFS = $(call CHECK_SPEF,ascoli_mlsd,SS,$(CHECK_TOP_RESULTS)) $(call CHECK_SPEF,ascoli_mlsd,FF,$(CHECK_TOP_RESULTS))
+FLAT_TILE_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEFS ?= $(TOP_SPEFS)
+FLAT_EXTRA_SDC ?=
+FLAT_MODES ?= func shift
+
+# flat timing across the hierarchy, and the tile alone until the top is routed
+.PHONY: check-flat-timing check-flat-timing-tile check-flat-timing-top check-flat-timing-bad
+
+check-flat-timing: check-flat-timing-tile check-flat-timing-top
+
+check-flat-timing-tile:
+	$(call flat_sessions,mlsd_tile,$(FLAT_TILE_NETLIST),$(TILE_SPEFS),,$(FLAT_MODES),scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/mlsd_tile)
+
+check-flat-timing-top:
+	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),$(FLAT_MODES),\
+		scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/ascoli_mlsd)
+
+# shift with scan_en held at 1 leaves every tile flop unclocked
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_DIR)/flat_timing_bad
+	@if $(CHECK_MAKE) check-flat-timing-tile FLAT_MODES=shift FLAT_EXTRA_SDC=tests/cases/flat_timing_scan_en_held.sdc \
+		CHECK_DIR=$(CHECK_DIR)/flat_timing_bad > $(CHECK_DIR)/flat_timing_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/flat_timing_bad/make.log; echo "flat timing passed with scan_en held"; exit 1; fi; \
+	grep -E '^(flat|FAIL)' $(CHECK_DIR)/flat_timing_bad/make.log; \
+	grep -q 'FAIL mlsd_tile shift slow: 3017 of 3017 registers get no active clock edge' \
+		$(CHECK_DIR)/flat_timing_bad/make.log && \
+	echo "flat timing failed on tests/cases/flat_timing_scan_en_held.sdc, as it must"
+
 # top floorplan geometry and tile utilization
 TOP_FLOORPLAN_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb
 TOP_FLOORPLAN_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
