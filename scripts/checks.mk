@@ -186,6 +186,27 @@ check-flat-timing-bad:
 		$(CHECK_DIR)/flat_timing_bad/make.log && \
 	echo "flat timing failed on tests/cases/flat_timing_scan_en_held.sdc, as it must"
 
+# clock insertion delay and skew over every flop of both clocks
+.PHONY: check-clock-tree check-clock-tree-tile check-clock-tree-top check-clock-tree-bad
+
+check-clock-tree: check-clock-tree-tile check-clock-tree-top
+
+check-clock-tree-tile:
+	$(call flat_sessions,mlsd_tile,$(FLAT_TILE_NETLIST),$(TILE_SPEFS),,func,scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/mlsd_tile)
+
+check-clock-tree-top:
+	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),func,\
+		scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/ascoli_mlsd)
+
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_DIR)/clock_tree_bad
+	@if $(CHECK_MAKE) check-clock-tree-tile FLAT_EXTRA_SDC=tests/cases/clock_tree_late_source.sdc \
+		CHECK_DIR=$(CHECK_DIR)/clock_tree_bad > $(CHECK_DIR)/clock_tree_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/clock_tree_bad/make.log; echo "the clock tree check passed a late clock source"; exit 1; fi; \
+	grep -E '^(flat|clock_tree|FAIL)' $(CHECK_DIR)/clock_tree_bad/make.log; \
+	grep -q '^FAIL mlsd_tile slow: insertion' $(CHECK_DIR)/clock_tree_bad/make.log && \
+	echo "the clock tree check failed on tests/cases/clock_tree_late_source.sdc, as it must"
+
 # top floorplan geometry and tile utilization
 TOP_FLOORPLAN_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb
 TOP_FLOORPLAN_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
