@@ -51,3 +51,11 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/ascoli_mlsd/post_detail_place.tcl
 
+
+# clock tree
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/ascoli_mlsd/post_cts.tcl
+export TOP_SDC                = $(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
