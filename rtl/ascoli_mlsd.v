@@ -67,7 +67,7 @@ module ascoli_mlsd (
     wire [51:0] products;
     wire [127:0] refs;
 
-    wire [95:0] match;
+    wire [383:0] group_match;
     wire        match_valid;
     wire [1:0]  history_last;
     wire        history_valid;
@@ -154,7 +154,7 @@ module ascoli_mlsd (
         .decisions(decisions),
         .pattern(work_pattern),
         .mask(work_mask),
-        .match(match),
+        .group_match(group_match),
         .match_valid(match_valid),
         .history_last(history_last),
         .history_valid(history_valid)
@@ -165,7 +165,7 @@ module ascoli_mlsd (
         .core_rst_n(core_rst_n),
         .armed(armed),
         .arm_load(arm_load),
-        .match(match),
+        .group_match(group_match),
         .match_valid(match_valid),
         .holdoff(work_holdoff),
         .trig_flag(trig_flag),

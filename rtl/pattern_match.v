@@ -6,7 +6,7 @@ module pattern_match (
     input  wire [191:0] decisions,
     input  wire [63:0]  pattern,
     input  wire [31:0]  mask,
-    output reg  [95:0]  match,
+    output reg  [383:0] group_match,
     output reg          match_valid,
     output wire [1:0]   history_last,
     output reg          history_valid
@@ -16,12 +16,12 @@ module pattern_match (
     wire [253:0] stream;
     wire [507:0] hot;
     wire [127:0] disallow;
-    wire [95:0]  match_next;
 
     genvar j;
     genvar k;
     genvar s;
     genvar a;
+    genvar g;
 
     // positions 0 to 30 are lanes 65 to 95 of the previous valid block
     assign stream = {decisions, history};
@@ -48,16 +48,18 @@ module pattern_match (
         end
     endgenerate
 
-    // alignment a compares pattern position k with stream position a + k
+    // Alignment a compares pattern position k with stream position a + k. Only
+    // the four eight-symbol groups of each alignment are registered here, and
+    // the trigger stage ANDs them, so that the decision cycle stays short.
     generate
         for (a = 0; a < 96; a = a + 1) begin : alignment
-            assign match_next[a] = ~|(hot[4*a +: 128] & disallow);
+            for (g = 0; g < 4; g = g + 1) begin : group
+                always @(posedge clk) begin
+                    group_match[4*a+g] <= ~|(hot[4*(a+8*g) +: 32] & disallow[32*g +: 32]);
+                end
+            end
         end
     endgenerate
-
-    always @(posedge clk) begin
-        match <= match_next;
-    end
 
     // block valid and history
     always @(posedge clk) begin

@@ -18,6 +18,8 @@ module tap_adapt (
     output wire [51:0]  products
 );
 
+    wire        [95:0] up_table;
+    wire        [95:0] down_table;
     reg         [5:0]  up;
     reg         [5:0]  down;
     reg         [5:0]  term_up;
@@ -49,23 +51,48 @@ module tap_adapt (
     wire        [5:0]  tap_next;
     wire               tap_up;
     wire               tap_down;
+    reg                step_up;
+    reg                step_down;
     wire               adapting;
 
-    reg        [1:0] previous;
-    reg        [1:0] current;
-    reg signed [7:0] sample;
-    reg signed [7:0] reference;
-    reg        [6:0] level;
-    reg              level_positive;
-    reg              level_negative;
-    reg              above;
-    reg              below;
+    reg [1:0] previous;
+    reg [1:0] current;
 
     integer k;
 
     genvar i;
+    genvar lane;
+    genvar r;
 
     assign adapting = armed & ctrl_adapt;
+
+    // The sample of each lane is compared with all 16 references, which are
+    // registered like the samples, so that the late decisions only select.
+    generate
+        for (lane = 0; lane < 6; lane = lane + 1) begin : lane_term
+            wire signed [7:0] sample;
+
+            assign sample = {samples[7*lane+6], samples[7*lane +: 7]};
+
+            for (r = 0; r < 16; r = r + 1) begin : reference
+                wire signed [7:0] reference;
+                wire        [6:0] level;
+                wire              level_positive;
+                wire              level_negative;
+                wire              above;
+                wire              below;
+
+                assign reference = refs[8*r +: 8];
+                assign level = levels[7*(r/4) +: 7];
+                assign level_negative = level[6];
+                assign level_positive = ~level[6] & |level[5:0];
+                assign above = sample > reference;
+                assign below = sample < reference;
+                assign up_table[16*lane+r] = (above & level_positive) | (below & level_negative);
+                assign down_table[16*lane+r] = (above & level_negative) | (below & level_positive);
+            end
+        end
+    endgenerate
 
     // sign of the error times the sign of the predecessor level, per lane
     always @(*) begin
@@ -76,15 +103,8 @@ module tap_adapt (
                 previous = decisions[2*k-2 +: 2];
             end
             current = decisions[2*k +: 2];
-            sample = {samples[7*k+6], samples[7*k +: 7]};
-            reference = refs[8*{previous, current} +: 8];
-            level = levels[7*previous +: 7];
-            level_negative = level[6];
-            level_positive = ~level[6] & |level[5:0];
-            above = sample > reference;
-            below = sample < reference;
-            up[k] = (above & level_positive) | (below & level_negative);
-            down[k] = (above & level_negative) | (below & level_positive);
+            up[k] = up_table[16*k + {previous, current}];
+            down[k] = down_table[16*k + {previous, current}];
         end
         up[0] = up[0] & history_valid;
         down[0] = down[0] & history_valid;
@@ -167,21 +187,34 @@ module tap_adapt (
     end
 
     // The products tap * LEVEL[i] follow the tap, so that the references need
-    // no multiplier. An arm loads them from the register file, and a step adds
-    // or subtracts the level, both sums formed ahead of the step decision.
+    // no multiplier. An arm loads them from the register file. A tap step is
+    // registered in step_up and step_down and added into the product on its way
+    // to the references, so that the late step decision drives two flops rather
+    // than 52. This is exact because the working levels change only at an arm,
+    // which also clears a pending step.
+    always @(posedge clk) begin
+        if (!core_rst_n || arm_load) begin
+            step_up <= 1'b0;
+            step_down <= 1'b0;
+        end else begin
+            step_up <= tap_up;
+            step_down <= tap_down;
+        end
+    end
+
     generate
         for (i = 0; i < 4; i = i + 1) begin : predecessor
             wire [12:0] level_wide;
             wire [12:0] product_above;
             wire [12:0] product_below;
-            wire [12:0] product_next;
+            wire [12:0] product_now;
 
             reg  [12:0] product;
 
             assign level_wide = {{6{levels[7*i+6]}}, levels[7*i +: 7]};
             assign product_above = product + level_wide;
             assign product_below = product - level_wide;
-            assign product_next = ({13{tap_up}} & product_above) | ({13{tap_down}} & product_below) | ({13{~tap_up & ~tap_down}} & product);
+            assign product_now = ({13{step_up}} & product_above) | ({13{step_down}} & product_below) | ({13{~step_up & ~step_down}} & product);
 
             always @(posedge clk) begin
                 if (!core_rst_n) begin
@@ -189,11 +222,11 @@ module tap_adapt (
                 end else if (arm_load) begin
                     product <= arm_products[13*i +: 13];
                 end else begin
-                    product <= product_next;
+                    product <= product_now;
                 end
             end
 
-            assign products[13*i +: 13] = product;
+            assign products[13*i +: 13] = product_now;
         end
     endgenerate
 

@@ -1,72 +1,57 @@
 module trigger_out (
-    input  wire        clk,
-    input  wire        core_rst_n,
-    input  wire        armed,
-    input  wire        arm_load,
-    input  wire [95:0] match,
-    input  wire        match_valid,
-    input  wire [19:0] holdoff,
-    output reg         trig_flag,
-    output reg  [6:0]  trig_index,
-    output wire [15:0] trig_count
+    input  wire         clk,
+    input  wire         core_rst_n,
+    input  wire         armed,
+    input  wire         arm_load,
+    input  wire [383:0] group_match,
+    input  wire         match_valid,
+    input  wire [19:0]  holdoff,
+    output reg          trig_flag,
+    output reg  [6:0]   trig_index,
+    output wire [15:0]  trig_count
 );
 
-    reg  [19:0] holdoff_count;
-    wire [11:0] group_any;
-    wire [11:0] group_first;
-    wire [35:0] group_lane;
-    reg  [3:0]  group_index;
-    reg  [2:0]  lane_index;
-    wire        fire;
-    wire        holdoff_idle;
-    reg  [15:0] counted;
-    wire [19:0] holdoff_below;
-    wire [19:0] holdoff_next;
+    reg  [19:0]   holdoff_count;
+    wire [95:0]   match;
+    wire [254:0]  found;
+    wire [1784:0] lowest;
+    wire          fire;
+    wire          holdoff_idle;
+    reg  [15:0]   counted;
+    wire [19:0]   holdoff_below;
+    wire [19:0]   holdoff_next;
 
-    genvar g;
+    genvar a;
+    genvar level;
+    genvar node;
 
-    integer n;
-
-    // lowest matching alignment, by groups of eight
+    // groups of each alignment from the match stage
     generate
-        for (g = 0; g < 12; g = g + 1) begin : group
-            wire [7:0] bits;
-            reg  [2:0] lane;
+        for (a = 0; a < 96; a = a + 1) begin : alignment
+            assign match[a] = &group_match[4*a +: 4];
+        end
+    endgenerate
 
-            integer b;
+    // Lowest matching alignment by a tree of pairs over 128 leaves. Level l
+    // holds 128 >> l nodes from bit 256 - (256 >> l) of found, each with a
+    // seven-bit index in lowest, so that the depth is seven two-way selects.
+    assign found[127:0] = {32'd0, match};
+    assign lowest[895:0] = 896'd0;
 
-            assign bits = match[8*g +: 8];
-            assign group_any[g] = |bits;
-            assign group_lane[3*g +: 3] = lane;
+    generate
+        for (level = 1; level < 8; level = level + 1) begin : tier
+            for (node = 0; node < (128 >> level); node = node + 1) begin : pair
+                localparam integer UPPER = 256 - (256 >> level) + node;
+                localparam integer LOWER = 256 - (512 >> level) + 2 * node;
 
-            always @(*) begin
-                lane = 3'd0;
-                for (b = 7; b >= 0; b = b - 1) begin
-                    if (bits[b]) begin
-                        lane = b[2:0];
-                    end
-                end
-            end
-
-            if (g == 0) begin : lowest
-                assign group_first[g] = group_any[g];
-            end else begin : upper
-                assign group_first[g] = group_any[g] & ~|group_any[g-1:0];
+                assign found[UPPER] = found[LOWER] | found[LOWER+1];
+                assign lowest[7*UPPER +: 7] = found[LOWER] ? lowest[7*LOWER +: 7] : (lowest[7*(LOWER+1) +: 7] | (7'd1 << (level - 1)));
             end
         end
     endgenerate
 
-    always @(*) begin
-        group_index = 4'd0;
-        lane_index = 3'd0;
-        for (n = 0; n < 12; n = n + 1) begin
-            group_index = group_index | ({4{group_first[n]}} & n[3:0]);
-            lane_index = lane_index | ({3{group_first[n]}} & group_lane[3*n +: 3]);
-        end
-    end
-
     assign holdoff_idle = holdoff_count == 20'd0;
-    assign fire = match_valid & armed & holdoff_idle & |group_any;
+    assign fire = match_valid & armed & holdoff_idle & found[254];
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -75,7 +60,7 @@ module trigger_out (
         end else begin
             trig_flag <= fire;
             if (fire) begin
-                trig_index <= {group_index, lane_index};
+                trig_index <= lowest[7*254 +: 7];
             end
         end
     end
