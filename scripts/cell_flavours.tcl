@@ -1,5 +1,3 @@
-# usage: tclsh cell_flavours.tcl OUTPUT (CELL | -netlist FILE)...
-#
 # The kit ships Verilog models for its RVT cells only. Each LVT or SLVT cell
 # named becomes a module of that name around the RVT model of the same
 # function, which is read in place from the kit.

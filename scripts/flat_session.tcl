@@ -1,7 +1,3 @@
-# One flat sta session: every level's final netlist linked from the top, the
-# top's parasitics, the tile's parasitics under each tile instance, and the
-# sign-off constraints of one mode.
-
 set design $::env(FLAT_DESIGN)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

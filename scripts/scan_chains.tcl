@@ -1,8 +1,3 @@
-# Traces every scan chain of a final netlist, from each scan input port through
-# buffers, inverters and scan flops to its scan output port, and writes what the
-# shift simulation needs: the chain lengths and inversions, and the design
-# instantiated for shifting.
-
 set top $::env(SCAN_TOP)
 set out_dir $::env(SCAN_OUT_DIR)
 set clock_ports $::env(SCAN_CLOCKS)
