@@ -233,7 +233,7 @@ The working tap is reset to 0 by the core reset and keeps its value from one arm
 AXI4-Lite transfers
 -------------------
 
-The write address and write data channels are accepted independently, in either order or together. ``awready`` is high when no write address is held, no write response is pending and neither domain is in reset, and ``wready`` likewise for write data. Once both are held, the register is written at the next AXI edge and ``bvalid`` rises at that edge. The address and data are released when the response is taken. ``arready`` is high when no read response is pending and neither domain is in reset. ``rvalid`` rises at the edge that accepts the read address, and ``rdata`` holds the register's value as it stood just before that edge. A read and a write of one register at the same edge return the value before the write. Core registers (``STATUS``, ``TAP``, ``TRIG_COUNT``) are read as they stood in the core cycle before the accepting edge. ``awready``, ``wready`` and ``arready`` are driven from AXI-domain registers only.
+The write address and write data channels are accepted independently, in either order or together. ``awready`` is high when no write address is held, no write response is pending and neither domain is in reset, and ``wready`` likewise for write data. Once both are held, the register is written at the next AXI edge and ``bvalid`` rises at that edge. The address and data are released when the response is taken. ``arready`` is high when no read response is pending and neither domain is in reset. ``rvalid`` rises at the edge that accepts the read address, and ``rdata`` holds the register's value as it stood just before that edge. ``rdata`` is 0 from an AXI reset until the first read. A read and a write of one register at the same edge return the value before the write. Core registers (``STATUS``, ``TAP``, ``TRIG_COUNT``) are read as they stood in the core cycle before the accepting edge. ``awready``, ``wready`` and ``arready`` are driven from AXI-domain registers only.
 
 Scan
 ----

@@ -229,7 +229,9 @@ module axil_regs (
     end
 
     always @(posedge s_axil_aclk) begin
-        if (s_axil_arvalid && s_axil_arready) begin
+        if (axi_reset) begin
+            s_axil_rdata <= 32'd0;
+        end else if (s_axil_arvalid && s_axil_arready) begin
             s_axil_rdata <= read_value;
         end
     end

@@ -1,0 +1,150 @@
+Runs
+====
+
+Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, the clock gate, 5% derates and 27 ps setup and 8 ps hold uncertainty, as the flow reports it unless the row names sign-off. Hold before the clock tree is with ideal clocks. Areas are standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - Tile synthesis, OVERLAP 6, first RTL, all flavours, ``ABC_AREA``
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 72,260
+     - 8,838.6
+   * - Tile synthesis, OVERLAP 6, RVT, ``-noabc`` and ``ABC_AREA`` (chosen settings)
+     - tile
+     - synthesis, register to register
+     - +169.3
+     - 0
+     - 
+     - 
+     - 
+     - 73,633
+     - 8,897.1
+   * - Tile OVERLAP sweep (``tile_synthesis_overlap``)
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,180 to 78,952
+     - 
+   * - Tile, OVERLAP 6, compare after add
+     - tile
+     - detailed placement
+     - +6.1
+     - 0
+     - +19.3
+     - 
+     - 
+     - 76,924
+     - 9,393.2
+   * - Tile run 4, OVERLAP 4 (commit b62c914)
+     - tile
+     - detailed placement
+     - -9.5
+     - -43.3
+     - +19.3
+     - 
+     - 
+     - 42,023
+     - 5,420.0
+   * - Tile run 4
+     - tile
+     - clock tree and repair
+     - +1.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 42,829
+     - 5,527.6
+   * - Tile run 4
+     - tile
+     - global route
+     - -0.70
+     - -1.92
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - Tile run 4 (``tile_first_pass``)
+     - tile
+     - final, sign-off timing
+     - +10.2
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 42,847
+     - 5,530.2
+   * - Tile run 5, buffer at ``scan_out``
+     - tile
+     - detailed placement
+     - -13.3
+     - -67.0
+     - +19.3
+     - 
+     - 
+     - 42,024
+     - 5,420.1
+   * - Tile run 5
+     - tile
+     - global route
+     - -1.32
+     - -3.26
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - Tile run 5
+     - tile
+     - final, sign-off timing
+     - +8.2
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 42,851
+     - 5,529.6
+   * - Top ``base``, first floorplan (``top_first_placement``)
+     - top
+     - detailed placement
+     - -159.7
+     - -11,805.9
+     - +23.4
+     - 
+     - 
+     - 27,979 own
+     - 
+   * - Top ``lanes``, logic held to lane regions
+     - top
+     - detailed placement
+     - -298.7
+     - -31,825.2
+     - +23.3
+     - 
+     - 
+     - 
+     - 
+
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass`` and ``top_first_placement``.
