@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := signoff
+
 PROJECT_DIR := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
@@ -125,3 +127,5 @@ tile-clean:
 
 -include flow/ascoli_mlsd/top.mk
 include mk/ci.mk
+include mk/signoff.mk
+include scripts/checks.mk
