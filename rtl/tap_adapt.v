@@ -14,7 +14,7 @@ module tap_adapt (
     input  wire [27:0]  levels,
     input  wire [1:0]   history_last,
     input  wire         history_valid,
-    output reg  [5:0]   tap,
+    output wire [5:0]   tap,
     output wire [51:0]  products
 );
 
@@ -35,6 +35,11 @@ module tap_adapt (
     reg  signed [11:0] period_sum;
     reg         [7:0]  period_count;
     wire signed [11:0] period_total;
+    wire        [4:0]  period_low;
+    wire        [7:0]  period_high_above;
+    wire        [7:0]  period_high_below;
+    wire               period_carry_up;
+    wire               period_carry_down;
     wire        [4:0]  small_base;
     wire        [4:0]  small_up;
     wire        [4:0]  small_down;
@@ -48,7 +53,7 @@ module tap_adapt (
     wire               period_end;
     wire        [5:0]  tap_above;
     wire        [5:0]  tap_below;
-    wire        [5:0]  tap_next;
+    reg         [5:0]  tap_base;
     wire               tap_up;
     wire               tap_down;
     reg                step_up;
@@ -132,8 +137,15 @@ module tap_adapt (
     assign down_count = {1'b0, down_low} + {1'b0, down_high};
     assign term_sum = {1'b0, up_count} - {1'b0, down_count};
 
-    // period of 256 decisions
-    assign period_total = period_sum + {{8{term_sum[3]}}, term_sum};
+    // period of 256 decisions, the upper bits of the sum selected by the carry
+    // out of the low four
+    assign period_low = {1'b0, period_sum[3:0]} + {1'b0, term_sum};
+    assign period_high_above = period_sum[11:4] + 8'd1;
+    assign period_high_below = period_sum[11:4] - 8'd1;
+    assign period_carry_up = period_low[4] & ~term_sum[3];
+    assign period_carry_down = ~period_low[4] & term_sum[3];
+    assign period_total[11:4] = ({8{period_carry_up}} & period_high_above) | ({8{period_carry_down}} & period_high_below) | ({8{~period_carry_up & ~period_carry_down}} & period_sum[11:4]);
+    assign period_total[3:0] = period_low[3:0];
     assign period_end = adapting & term_valid & (period_count == 8'd255);
 
     always @(posedge clk) begin
@@ -171,27 +183,10 @@ module tap_adapt (
     assign tap_up = period_end & total_positive & (tap != 6'd63);
     assign tap_down = period_end & total_negative & (tap != 6'd0);
 
-    // both neighbours are formed ahead of the late step decision
-    assign tap_above = tap + 6'd1;
-    assign tap_below = tap - 6'd1;
-    assign tap_next = ({6{tap_up}} & tap_above) | ({6{tap_down}} & tap_below) | ({6{~tap_up & ~tap_down}} & tap);
-
-    always @(posedge clk) begin
-        if (!core_rst_n) begin
-            tap <= 6'd0;
-        end else if (arm_load && ctrl_tap_load) begin
-            tap <= tap_start;
-        end else begin
-            tap <= tap_next;
-        end
-    end
-
-    // The products tap * LEVEL[i] follow the tap, so that the references need
-    // no multiplier. An arm loads them from the register file. A tap step is
-    // registered in step_up and step_down and added into the product on its way
-    // to the references, so that the late step decision drives two flops rather
-    // than 52. This is exact because the working levels change only at an arm,
-    // which also clears a pending step.
+    // A tap step is registered in step_up and step_down and applied on the way
+    // out of tap_base and the product registers, so that the late step
+    // decision drives two flops. The step is exact one cycle late because the
+    // working levels change only at an arm, which also clears a pending step.
     always @(posedge clk) begin
         if (!core_rst_n || arm_load) begin
             step_up <= 1'b0;
@@ -202,18 +197,43 @@ module tap_adapt (
         end
     end
 
+    assign tap_above = tap_base + 6'd1;
+    assign tap_below = tap_base - 6'd1;
+    assign tap = ({6{step_up}} & tap_above) | ({6{step_down}} & tap_below) | ({6{~step_up & ~step_down}} & tap_base);
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            tap_base <= 6'd0;
+        end else if (arm_load && ctrl_tap_load) begin
+            tap_base <= tap_start;
+        end else begin
+            tap_base <= tap;
+        end
+    end
+
+    // The products tap * LEVEL[i] follow the tap, so that the references need
+    // no multiplier. An arm loads them from the register file. The neighbours
+    // one level above and below are registered beside each product, so that
+    // the references see a select and no adder. After an arm the neighbours
+    // are stale for one cycle, in which no step can be pending.
     generate
         for (i = 0; i < 4; i = i + 1) begin : predecessor
             wire [12:0] level_wide;
-            wire [12:0] product_above;
-            wire [12:0] product_below;
+            wire [12:0] plus_one;
+            wire [12:0] plus_two;
+            wire [12:0] minus_one;
+            wire [12:0] minus_two;
             wire [12:0] product_now;
 
             reg  [12:0] product;
+            reg  [12:0] product_above;
+            reg  [12:0] product_below;
 
             assign level_wide = {{6{levels[7*i+6]}}, levels[7*i +: 7]};
-            assign product_above = product + level_wide;
-            assign product_below = product - level_wide;
+            assign plus_one = product + level_wide;
+            assign plus_two = product + {level_wide[11:0], 1'b0};
+            assign minus_one = product - level_wide;
+            assign minus_two = product - {level_wide[11:0], 1'b0};
             assign product_now = ({13{step_up}} & product_above) | ({13{step_down}} & product_below) | ({13{~step_up & ~step_down}} & product);
 
             always @(posedge clk) begin
@@ -224,6 +244,12 @@ module tap_adapt (
                 end else begin
                     product <= product_now;
                 end
+            end
+
+            // neighbours of the product after this cycle's step
+            always @(posedge clk) begin
+                product_above <= ({13{step_up}} & plus_two) | ({13{step_down}} & product) | ({13{~step_up & ~step_down}} & plus_one);
+                product_below <= ({13{step_up}} & product) | ({13{step_down}} & minus_two) | ({13{~step_up & ~step_down}} & minus_one);
             end
 
             assign products[13*i +: 13] = product_now;

@@ -11,7 +11,8 @@ module trigger_out (
     output wire [15:0]  trig_count
 );
 
-    reg  [19:0]   holdoff_count;
+    reg  [19:0]   holdoff_base;
+    wire [19:0]   holdoff_count;
     wire [95:0]   match;
     wire [254:0]  found;
     wire [1784:0] lowest;
@@ -78,15 +79,19 @@ module trigger_out (
 
     assign trig_count = counted + {15'd0, trig_flag};
 
-    // holdoff counts valid blocks
+    // The counter holds the holdoff value after a trigger only through
+    // trig_flag, so that the late fire decision does not select its 20 bits.
+    // This is exact because the working holdoff changes only at an arm, and
+    // fire needs the core armed.
+    assign holdoff_count = trig_flag ? holdoff : holdoff_base;
     assign holdoff_below = holdoff_count - 20'd1;
-    assign holdoff_next = ({20{fire}} & holdoff) | ({20{match_valid & ~holdoff_idle}} & holdoff_below) | ({20{~match_valid | (holdoff_idle & ~fire)}} & holdoff_count);
+    assign holdoff_next = (match_valid & ~holdoff_idle) ? holdoff_below : holdoff_count;
 
     always @(posedge clk) begin
         if (!core_rst_n || !armed) begin
-            holdoff_count <= 20'd0;
+            holdoff_base <= 20'd0;
         end else begin
-            holdoff_count <= holdoff_next;
+            holdoff_base <= holdoff_next;
         end
     end
 
