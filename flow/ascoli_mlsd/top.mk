@@ -70,3 +70,4 @@ top-image: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_STAMPS)
+-include flow/ascoli_mlsd/backend.mk

@@ -1,0 +1,35 @@
+TOP_BACKEND_CORES ?= 6
+TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_final.gds
+
+TOP_BACKEND_SETTINGS := \
+	CTS_BUF_LIST='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
+	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0 \
+	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc \
+	POST_CTS_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_cts.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_global_route.tcl \
+	POST_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_final_report.tcl \
+	ADDITIONAL_GDS=$(TOP_TILE_GDS)
+
+TOP_BACKEND_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_BACKEND_CORES) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' $(TOP_BACKEND_SETTINGS)
+
+TOP_BACKEND_REPORT := flow/ascoli_mlsd/backend_report.tcl flow/common/report_placed.tcl
+TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl $(TOP_BACKEND_REPORT)
+TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
+TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
+
+.PHONY: top-cts top-route top-final
+
+# A variant may start from a placement copied in from another one, so the tree
+# stage hashes the placed database itself and calls top-place only when it is missing.
+top-cts:
+	@test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) --no-print-directory top-place
+	$(call top_staged,cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CTS),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
+		$(TOP_BACKEND_ORFS) do-cts)
+
+top-route: top-cts
+	$(call top_staged,route,$(TOP_STAMPS)/cts $(TOP_ROUTE),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
+		$(TOP_BACKEND_ORFS) do-route)
+
+top-final: top-route
+	$(call top_staged,final,$(TOP_STAMPS)/route $(TOP_FINAL),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
+		$(TOP_BACKEND_ORFS) do-finish do-gds)
