@@ -1,9 +1,9 @@
 Ascoli-MLSD specification
 =========================
 
-Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger of one acquisition channel of a 200G-per-lane oscilloscope trigger ASIC, and the chip carries four of them. It decodes 96 symbols in each cycle of a 1.107 GHz clock (106.25 GBd), tests a masked pattern of up to 32 symbols at each symbol position, and raises a trigger flag with the position of the match. The block is built in ASAP7 and signed off at SS, 0.63 V and 100 C. It has about 370,000 placed cells and no macros.
+Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger of one acquisition channel of a 200G-per-lane oscilloscope trigger ASIC, and the chip carries four of them. It decodes 96 symbols in each cycle of a 1.107 GHz clock (106.25 GBd), tests a masked pattern of up to 32 symbols at each symbol position, and raises a trigger flag with the position of the match. The block is built in ASAP7 and signed off at SS, 0.63 V and 100 C. Each tile has 42,851 placed cells, the top has about 22,400 cells of its own after synthesis, and there are no macros.
 
-Behaviour at the ports and registers, cycle by cycle, is specified in Ascoli-MLSD interface and is not repeated here. Cell counts, areas and outlines below are estimates until the first synthesis replaces them, and they are marked as such.
+Behaviour at the ports and registers, cycle by cycle, is specified in Ascoli-MLSD interface and is not repeated here. Measured figures below name the run that gave them, and its record is kept in runs/. Figures still marked as estimates have not been measured yet.
 
 Function
 --------
@@ -25,32 +25,32 @@ The block is hardened in two levels. The tile is placed and routed once and inst
    * - Level
      - Module
      - Instances
-     - Planned cells (estimate)
+     - Cells
      - Signal routing
      - Supply
    * - Tile
      - ``mlsd_tile``
      - 16, even-numbered tiles in the south row in R0, odd-numbered tiles in the north row in MX
-     - 22,000
+     - 41,904 synthesized, 42,851 placed (22,000 planned)
      - M1 to M5
      - M1 and M2 rails, M5 straps carrying the supply pins
    * - Top
      - ``ascoli_mlsd``
      - 1
-     - 17,000 besides the tiles
+     - about 22,400 besides the tiles after flat synthesis, 18,843 without the ABC buffers (17,000 planned)
      - M1 to M7
      - M8 and M9 straps
 
 The north tiles are mirrored, and the pins of all tiles face the spine. Top nets cross the tiles on M6 and M7 only.
 
-The tile has one parameter, ``OVERLAP``, the overlap per side in symbols. It may be 4 to 8 and is planned at 6, which gives ``W`` = 18. It is set once after the first synthesis, to the value whose tile cell count comes nearest 22,000, and is held in ``rtl/mlsd_defs.vh`` as ``MLSD_OVERLAP``. The top instantiates the tile with no parameter override, and both levels take the value from that header.
+The tile has one parameter, ``OVERLAP``, the overlap per side in symbols. It may be 4 to 8 and was set after the first synthesis to the value whose tile cell count came nearest 22,000. That value is 4, which gives ``W`` = 14. Every count lay well above the estimate (35,180 cells at 4 against 46,105 at 6, run record "Tile first synthesis and the choice of OVERLAP"), so 4 is also the smallest accepted value. The value is held in ``rtl/mlsd_defs.vh`` as ``MLSD_OVERLAP``. The top instantiates the tile with no parameter override, and both levels take the value from that header.
 
 .. list-table:: Tile ports
    :header-rows: 1
 
    * - Port
      - Width
-     - Width at ``OVERLAP`` = 6
+     - Width at ``OVERLAP`` = 4
      - Direction
    * - ``clk``, ``clk_en``
      - 1, 1
@@ -58,11 +58,11 @@ The tile has one parameter, ``OVERLAP``, the overlap per side in symbols. It may
      - in
    * - ``win_samples``
      - ``7*W``
-     - 126
+     - 98
      - in
    * - ``win_right_valid``
      - ``OVERLAP``
-     - 6
+     - 4
      - in
    * - ``ref_levels``
      - 128
@@ -148,7 +148,7 @@ The block is full scan with the ``SDFHx*`` flops. These have only an inverted ou
      - every AXI-domain flop
      - ``s_axil_aclk``
 
-No chain mixes clocks, so no lockup latch is needed. In the RTL, ``scan_out`` is tied low until the chains are inserted.
+No chain mixes clocks, so no lockup latch is needed. The tile's chain holds its 3,017 ``SDFH`` flops, and ``make check-scan`` shifts 256 bits through it with none wrong. The top's chains are not yet stitched, and the top ties ``scan_out`` low until they are.
 
 Pipeline
 --------
@@ -193,13 +193,13 @@ A block presented on ``s_axis_tdata`` in cycle 0 passes through the following re
    * - 6+W
      - top
      - match register
-     - 96 masked compares of 32 symbols
+     - four masked compares of eight symbols for each of the 96 alignments (384 bits)
    * - 7+W
      - top
      - trigger register
-     - first matching alignment and holdoff, ``trig_flag`` and ``trig_index`` driven
+     - the four groups of each alignment ANDed, first matching alignment by a tree priority encoder, holdoff, ``trig_flag`` and ``trig_index`` driven
 
-The latency from a block to its trigger is ``7 + W = 13 + 2*OVERLAP`` cycles, 25 at ``OVERLAP`` = 6. The limit is ``27 + 2*(OVERLAP - 6)`` cycles, and it has no exception for gaps in the stream. If the next beat is one cycle late, the block is released a cycle later with its overlap complete. If it is later still, the block is released in that same cycle with the right overlap beyond lane 95 marked missing. A gap of any length therefore costs one cycle, and the worst latency is 26 cycles at ``OVERLAP`` = 6.
+The latency from a block to its trigger is ``7 + W = 13 + 2*OVERLAP`` cycles, 21 at ``OVERLAP`` = 4. The limit is ``27 + 2*(OVERLAP - 6)`` cycles, and it has no exception for gaps in the stream. If the next beat is one cycle late, the block is released a cycle later with its overlap complete. If it is later still, the block is released in that same cycle with the right overlap beyond lane 95 marked missing. A gap of any length therefore costs one cycle, and the worst latency is 22 cycles against the limit of 23. The testbench ``gaps`` run measures 21 cycles with a continuous stream and 22 after gaps of 1, 2 and 10 cycles.
 
 .. list-table:: Latency against the limit
    :header-rows: 1
@@ -209,7 +209,7 @@ The latency from a block to its trigger is ``7 + W = 13 + 2*OVERLAP`` cycles, 25
      - Continuous stream
      - After a gap
      - Limit
-   * - 4
+   * - 4 (built)
      - 14
      - 21
      - 22
@@ -249,7 +249,9 @@ Branch metrics
    For step ``k``, predecessor symbol ``i`` and symbol ``j``, the metric is ``min(63, |y_k - ref[i][j]|)``, with the sample ``y_k`` 7-bit and the reference 8-bit signed. Sample ``k`` reaches stage ``k`` through a delay line of ``k`` registers, and each stage computes the 16 metrics that the next stage uses. The delay lines of the right-overlap steps are one bit wider and carry that step's bit of ``win_right_valid``. A missing step gives metrics of 0.
 
 Trellis
-   Four states, one for each symbol value, with 8-bit state metrics that start at 0 and wrap modulo 256. After any step the four metrics lie within 63 of each other, and the candidates compared lie within 126, so a modulo-256 comparison is exact. Ties go to the lowest-numbered predecessor. For each state, the six pairwise comparisons are taken from the registered state metrics and branch metrics directly, as four-operand modulo sign tests, in parallel with the candidate sums. Only one carry chain therefore lies on the path through a stage. This step sets the clock.
+   Four states, one for each symbol value, with 8-bit state metrics that start at 0 and wrap modulo 256. After any step the four metrics lie within 63 of each other, and the candidates compared lie within 126, so a modulo-256 comparison is exact. Ties go to the lowest-numbered predecessor. Each candidate is added first, and the six pairwise comparisons of a state are taken on the 8-bit candidate sums (the sign of the modulo difference from the two top bits and a 7-bit compare). This step sets the clock.
+
+   The plan formed the compares as four-operand modulo sign tests beside the adders. That form cost about 21,000 cells a tile and gave no faster step (566.5 against 572.4 ps of logic at ``OVERLAP`` = 6 with ``ABC_AREA``), because ABC restructures both forms to the same depth, so the compare after the add was kept.
 
 Survivors
    Register exchange of the six center positions only, two bits a symbol for each state. A stage holds survivors from the step after the first center position onwards.
@@ -273,10 +275,10 @@ Tap adaptation
    Sign-sign LMS on tile 0's six center decisions and the matching samples of lanes 0 to 5, which the top delays to meet the decisions. The tap moves by one LSB after 256 decision cycles in the direction of the summed sign products, saturating at 0 and 63. Adaptation runs only while the trigger is armed and ``CTRL.ADAPT`` is set.
 
 Matcher
-   Each valid block of decisions is compared with the 32-symbol pattern and its mask at all 96 alignments. Alignments near lane 0 use the last 31 decisions of the previous valid block, which the top keeps as the decision history (62 bits). The history is cleared at disarm and at core reset, and an alignment matches only when every unmasked symbol it compares is a valid decision taken since the last arm.
+   Each valid block of decisions is compared with the 32-symbol pattern and its mask at all 96 alignments. The decisions are decoded once to one-hot before they fan out, and the match register holds four eight-symbol group results for each alignment. Alignments near lane 0 use the last 31 decisions of the previous valid block, which the top keeps as the decision history (62 bits). The history is cleared at disarm and at core reset, and an alignment matches only when every unmasked symbol it compares is a valid decision taken since the last arm.
 
 Trigger
-   The lowest matching alignment wins. After a trigger, the next ``HOLDOFF`` valid blocks are ignored. ``trig_index`` is reset and loads only with the flag, and neither trigger output is unknown after reset. Each edge that ends a cycle with the trigger disarmed clears the holdoff counter, and a new arm starts with no holdoff active.
+   The four group results of each alignment are ANDed, and a tree priority encoder picks the lowest matching alignment. After a trigger, the next ``HOLDOFF`` valid blocks are ignored. ``trig_index`` is reset and loads only with the flag, and neither trigger output is unknown after reset. Each edge that ends a cycle with the trigger disarmed clears the holdoff counter, and a new arm starts with no holdoff active.
 
 Register file
    The AXI4-Lite slave and the configuration registers are in the AXI domain. ``awready``, ``wready`` and ``arready`` are driven from AXI-domain registers only, because a ready gated by the core's reset register could not meet the 900 ps output budget.
@@ -287,7 +289,7 @@ Arm sequencing
 Retiming
 ~~~~~~~~
 
-The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage. Because the trellis is unrolled, a retiming pass could otherwise move registers between its stages and put parts of two steps in one cycle. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher, which are feed-forward logic.
+The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage. Because the trellis is unrolled, a retiming pass could otherwise move registers between its stages and put parts of two steps in one cycle. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher, which are feed-forward logic. The matcher's group register is such a change. Part of each alignment's compare moved across the match register into the trigger stage, and the tap adaptation was restructured in the same change (commit 8f67c02). The top's placed worst slack went from -159.7 ps at the first placement to -60.0 ps before repair and about -6 ps after placement repair (variant ``rtlfix``).
 
 Floorplan
 ---------
@@ -299,7 +301,7 @@ Tile size
 
 The tile's flops are counted from the pipeline.
 
-.. list-table:: Tile flops at ``W`` = 18
+.. list-table:: Tile flops at ``W`` = 14
    :header-rows: 1
 
    * - Group
@@ -307,91 +309,91 @@ The tile's flops are counted from the pipeline.
      - Flops
    * - Window
      - ``7*W``
-     - 126
+     - 98
    * - Right-overlap valid bits
      - ``OVERLAP``
-     - 6
+     - 4
    * - References
      - 16 x 8
      - 128
    * - Sample delay lines
      - ``7 * W*(W-1)/2``
-     - 1,071
+     - 637
    * - Valid bits in the right-overlap delay lines
-     - sum of ``k`` over the last ``OVERLAP`` steps (12 to 17)
-     - 87
+     - sum of ``k`` over the last ``OVERLAP`` steps (10 to 13)
+     - 46
    * - Branch metrics
      - ``W`` x 16 x 6
-     - 1,728
+     - 1,344
    * - State metrics
      - ``W`` x 4 x 8
-     - 576
+     - 448
    * - Survivors
      - 8 x (1+2+3+4+5) + 48 x ``OVERLAP``
-     - 408
+     - 312
    * - Output
      - 6 x 2
      - 12
    * - Total
      -
-     - 4,142
+     - 3,029
 
-The tile's cell area is estimated from these flops and the 22,000 planned cells. The scan flop ``SDFHx1`` is 1.35 x 0.27 um (0.36 um2), and 0.09 um2 is taken as a floor for the mean area of the other cells until the first synthesis gives it. Twenty percent is added for the clock tree, repair buffers and scan growth. The outline follows from 58% utilization and a height of 1.9 times the width.
+Synthesis keeps 3,017 flops, 12 fewer than counted, and the same difference appears at every ``OVERLAP`` of the first synthesis. The tile's single scan chain holds all 3,017.
 
-.. list-table:: Tile area and outline (estimate)
+The die was sized from the synthesized cell area with 20% growth for the clock tree, repair buffers and scan, at 58% utilization and a height of 1.9 times the width. The tree and repair added only 7%, so the signed-off tile reaches 52.2% and misses the 58% target (run record "Tile first pass to GDS"). ``make check-top-floorplan`` fails on this figure, and the die has not been resized.
+
+.. list-table:: Tile area and outline
    :header-rows: 1
 
    * - Item
-     - Arithmetic
+     - Arithmetic or source
      - Result
-   * - Flops
-     - 4,142 x 0.36 um2
-     - 1,491 um2
-   * - Other cells
-     - (22,000 - 4,142) x 0.09 um2
-     - 1,607 um2
-   * - Cell area with growth
-     - (1,491 + 1,607) x 1.2
-     - 3,718 um2
-   * - Outline area
-     - 3,718 / 0.58
-     - 6,410 um2
-   * - Width
-     - square root of (6,410 / 1.9)
-     - 58.1 um
-   * - Height
-     - 1.9 x 58.1
-     - 110.4 um
-
-The outline is taken as about 58 x 110 um, snapped to the placement grid. These figures are recomputed from the first synthesis with its measured mean cell area.
+   * - Synthesized cell area
+     - synthesis, ``OVERLAP`` = 4
+     - 5,166 um2
+   * - Core area
+     - 5,166 x 1.2 / 0.58, snapped to the placement grid
+     - 10,692.9 um2 (75.006 x 142.56 um)
+   * - Die
+     - core and its margin
+     - 77.166 x 144.72 um (11,167.5 um2)
+   * - Cell area after routing
+     - sign-off report
+     - 5,529.6 um2
+   * - Utilization of cells and taps over the core
+     - sign-off report and ``make check-top-floorplan``
+     - 52.2%
 
 Die and spine
 ~~~~~~~~~~~~~
 
-The channels between the tiles of a row are at most 10 um wide, and a margin of 5 um around the tile rows holds the pins and the top's grid.
+The channels between the tiles of a row are at most 10 um wide, and a margin of about 5 um around the tile rows holds the pins and the top's grid. The top's flow derives the outline from the tile abstract, and ``make check-top-floorplan`` reads it from the placed top.
 
-.. list-table:: Die (estimate)
+.. list-table:: Die
    :header-rows: 1
 
    * - Item
-     - Arithmetic
+     - Arithmetic or source
      - Result
-   * - Die width
-     - 8 x 58 + 7 x 10 + 2 x 5
-     - 544 um
-   * - Die height
-     - 544 / 2
-     - 272 um
+   * - Channels in both rows
+     - placed top
+     - 9.954 um
+   * - Edge margin
+     - (697.086 - 8 x 77.166 - 7 x 9.954) / 2
+     - 5.04 um
+   * - Die
+     - placed top
+     - 697.1 x 348.5 um (2.000:1)
+   * - South row, north row
+     - placed top, south row in R0, north row in MX
+     - y = 5.130 um, y = 198.693 um
    * - Spine height
-     - 272 - 2 x 110 - 2 x 5
-     - 42 um
-   * - Spine area
-     - (544 - 2 x 5) x 42
-     - 22,400 um2
+     - 198.693 - 5.130 - 144.72
+     - 48.8 um
 
-The spine's height is set by its routing and not by its cells, which take about 2,500 um2 (estimate) or 11% of its area. With a tile of width ``w`` and height ``h``, the die height is ``4w + 40`` and the spine height is ``4w + 30 - 2h``. A tile of aspect 2 would leave a spine of 30 um, and each step of the tile's height below ``2w`` adds twice that step to the spine. The aspect of 1.9 is chosen for the horizontal tracks of the spine, which carry the long buses.
+With a tile of width ``w`` and height ``h``, the die height is half the die width, and each step of the tile's height below ``2w`` adds twice that step to the spine. The aspect of 1.9 was chosen for the horizontal tracks of the spine, which carry the long buses.
 
-.. list-table:: Horizontal tracks at the middle of the spine (42 um)
+.. list-table:: Horizontal tracks at the middle of the spine (48.8 um)
    :header-rows: 1
 
    * - Layer
@@ -399,15 +401,15 @@ The spine's height is set by its routing and not by its cells, which take about 
      - Tracks
    * - M4
      - 48 nm
-     - 875
+     - 1,017
    * - M6
      - 64 nm
-     - 656
+     - 763
    * - Total
      -
-     - 1,531
+     - 1,780
 
-The long buses at the middle of the spine need about 530 tracks (estimate). Of these, the three buses that cross the whole width take 146 (the right overlap of tile 15 and the left overlap of tile 0, 42 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. Each of the three crossing buses has a full cycle. The 530 tracks are 35% of the 1,531, against a ceiling of 40%. The ceiling needs a spine of at least 36.3 um (530 / 0.40 = 1,325 tracks at 36.5 tracks per um of M4 and M6 together), and the spine of 30 um left by a tile of aspect 2 would be 48% full.
+The long buses at the middle of the spine need about 500 tracks (estimate), 28% of the 1,780 against a ceiling of 40%. Of these, the three buses that cross the whole width take 118 (the right overlap of tile 15 and the left overlap of tile 0, 28 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. Each of the three crossing buses has a full cycle. The congestion map of the top's global route has not been taken yet.
 
 Pins
 ~~~~
@@ -431,14 +433,14 @@ Pins
      - none
      - 0
 
-Each column receives 84 sample pins within its pitch of 68 um, one pin every 0.81 um, or about 12 tracks of M7. The tile pins are on M5, on the tile's spine-side edge. At ``OVERLAP`` = 6 a tile has 277 pins on an edge of 58 um, one every 4.4 tracks of M5.
+Each column receives 84 sample pins within its pitch of 87.1 um, one pin every 1.04 um, or about 16 tracks of M7. The tile pins are on M5, on the tile's spine-side edge. At ``OVERLAP`` = 4 a tile has 247 pins on an edge of 77.2 um, one every 6.5 tracks of M5.
 
 Clocking
 --------
 
 The core clock enters at the middle of the south edge, crosses the south row in the middle channel, and is distributed along the spine by a balanced trunk with one tap for each column. Each tap feeds the column's two tile clock pins and the top's flops in that column. Inside a tile the tree starts at its clock gate. The AXI clock enters on the north edge and gets a matching delay at its root, to keep the crossing registers within the skew limit.
 
-The insertion delay to any flop must be at most 595 ps, and the skew at most 100 ps over all flops of both clocks. With RVT buffers the tree from the pin to the flops of a 4,000-flop tile would come to about 590 ps (estimate), which leaves nothing for the top's flops or the AXI tree. Clock buffers and clock gates are therefore SLVT, which is under 1% of the cells (estimate).
+The insertion delay to any flop must be at most 595 ps, and the skew at most 100 ps over all flops of both clocks. With RVT buffers the tree from the pin to the flops of a 4,000-flop tile would come to about 590 ps (estimate), which leaves nothing for the top's flops or the AXI tree. Clock buffers and clock gates are therefore SLVT.
 
 .. list-table:: Clock tree budget
    :header-rows: 1
@@ -456,7 +458,25 @@ The insertion delay to any flop must be at most 595 ps, and the skew at most 100
    * - Margin
      - 65 ps
 
-The top's flops and the AXI flops are balanced to the tile flops. At the budget above their insertion delay lies between 430 ps (530 - 100) and 595 ps. The 330 ps is to be confirmed by the tile's first clock tree. Sign-off measures latency and skew one level at a time, and insertion and skew across the levels are checked on the flat design by a script of the project.
+The top's flops and the AXI flops are balanced to the tile flops. At the budget above their insertion delay lies between 430 ps (530 - 100) and 595 ps. Sign-off measures latency and skew one level at a time, and ``make check-clock-tree`` measures insertion and skew over every flop of both clocks on the flat design.
+
+.. list-table:: Tile clock tree at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Result
+   * - Insertion delay to the tile flops, earliest to latest
+     - tile flow after the clock tree (run 4)
+     - 174.6 to 193.1 ps
+   * - Tile share from its clock pin
+     - ``make check-clock-tree``, tile alone
+     - 181.4 ps against 330 ps
+   * - Skew over the 3,017 flops
+     - ``make check-clock-tree``, tile alone
+     - 20.1 ps (13.0 ps at the fast corner)
+
+The check over both levels needs the routed top and has not been run.
 
 Timing budgets
 --------------
@@ -484,7 +504,7 @@ One add-compare-select step must fit in a cycle between RVT scan flops at SS, wi
    * - Left for logic and wires before derate (712.05 / 1.05)
      - 678
 
-The step therefore has 678 ps of logic with one carry chain. Skew between the launch and capture flops of a stage comes out of this figure. If placement needs it, the metric and branch-metric registers (1,728 + 576 = 2,304 a tile) may be LVT, within the Vt mix.
+The step therefore has 678 ps of logic. Skew between the launch and capture flops of a stage comes out of this figure. If placement needs it, the metric and branch-metric registers (1,344 + 448 = 1,792 a tile) may be LVT, within the Vt mix. In the signed-off tile the trellis step has +16.1 ps of final slack, and the tile's worst placed path is the reference broadcast into the first branch-metric subtract.
 
 Ports of the top
 ~~~~~~~~~~~~~~~~
@@ -534,7 +554,9 @@ Ports of the tile
 
 The tile's port budgets are derived from the top's floorplan and are not part of the tile's locked limits. Each tile input is launched by a top register in the spine (for the window, through the release wiring), and ``dec_symbols`` is captured by the match register through the matcher. The tile's share and the top's share of each path must add up to one period less uncertainty, setup or clock to QN, and derate. Sign-off does not judge whether the two levels' budgets match, so the flat timing script checks the whole paths.
 
-.. list-table:: Tile port budgets (to be filled in from the tile's constraints)
+The tile's constraints give every input a maximum delay of 60% of the period (542 ps) and a minimum of 30 ps, and ``dec_symbols`` an output delay of 70% (632.3 ps) with a minimum of 0, so the decisions must be ready 30% of the period after the clock. Scan ports get half the period. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The last column is computed as for the top's ports.
+
+.. list-table:: Tile port budgets
    :header-rows: 1
 
    * - Ports
@@ -543,24 +565,28 @@ The tile's port budgets are derived from the top's floorplan and are not part of
      - Left inside the tile
    * - ``win_samples``, ``win_right_valid``
      - ``IN``, ``HOLD``, ``TAIL`` and the release logic
-     - to be filled
-     - to be filled
+     - 542 ps, min 30 ps
+     - (903.3 - 542 - 27 - 33) / 1.05 = 287 ps
    * - ``ref_levels``
      - the top's reference register
-     - to be filled
-     - to be filled
+     - 542 ps, min 30 ps
+     - 287 ps
    * - ``clk_en``
      - the column's copy of ``armed``
-     - to be filled
-     - to be filled
+     - 542 ps, min 30 ps
+     - 287 ps
    * - ``dec_symbols``
      - the match register, through the matcher
-     - to be filled
-     - to be filled
+     - 632.3 ps, min 0
+     - (903.3 - 632.3 - 27 - 131.25) / 1.05 = 107 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - chain neighbours in the column (``shift``)
-     - to be filled
-     - to be filled
+     - chain neighbours in the column
+     - 451.65 ps in ``func``, half of 10 ns in ``shift``
+     - not critical
+
+The input budget is set by the two full-width overlap buses. A buffered M7 wire at SS takes about 463 ps/mm with a ``BUFx12f`` every 150 um. The buses cross about 690 um, which gives 322 ps of wire, 338 ps with the derate, and about 470 ps with the 131 ps clock to QN of the launch flop. This leaves about 70 ps of the 542 ps.
+
+The output budget is set by the matcher. The top's side of a ``dec_symbols`` path takes about 440 ps: fan-out to 50 loads, the compare and a 32-input AND (180 ps), wire over three columns (120 ps), and the capture flop's setup (45 ps) and uncertainty (27 ps). The tile's side is about 180 ps from its clock, and the signed-off tile has an output slack of +68.1 ps on these ports. Note that the top's first placement missed the matcher's share by 159.7 ps, because its logic clustered at the middle of the spine (run record "Top first placement").
 
 Power
 -----
@@ -568,6 +594,21 @@ Power
 The tile's grid has M1 and M2 rails and M5 straps, and its supply pins are on the M5 straps. The top's grid has M8 and M9 straps, which reach the tiles' M5 straps and the spine's rails through via stacks with the cut pitches that the kit's via spacing needs.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The pitch of the top's M8 straps over the tiles is chosen from that result.
+
+.. list-table:: Tile power and IR drop (sign-off of ``mlsd_tile``)
+   :header-rows: 1
+
+   * - Figure
+     - Condition
+     - Result
+   * - Power
+     - typical corner, testbench workload at the core clock
+     - 23.6 mW
+   * - Static IR drop
+     - fed at the tile's M5 supply pins
+     - 0.19% (1.34 mV)
+
+The tile's IR run fed at the top's stack points has not been run yet, so the tile's share of the limit and the M8 pitch over the tiles are still open.
 
 Vt mix
 ------
@@ -581,11 +622,29 @@ In each partition (the tile, and the top without its tiles), SLVT cells must be 
      - Vt
    * - Flops and logic
      - RVT, the primary flavour
-   * - Metric and branch-metric registers (2,304 a tile, about 10% of its cells)
+   * - Metric and branch-metric registers (1,792 a tile, about 4% of its cells)
      - LVT if placement needs it
    * - Clock buffers and clock gates
-     - SLVT, under 1% of cells
+     - SLVT
    * - Logic on the trellis step that misses timing
      - LVT, then SLVT, within the 25% cap
 
-A leakage recovery stage runs after routing. It returns cells with slack to a higher threshold in the same footprint, which needs no new routing. A swap is kept only if the worst setup and hold slack of each mode and corner stay where they were before recovery. Recovery therefore loses no timing to reach the mix. The mix of each partition is reported after recovery, and both levels must sign off with it met.
+Synthesis maps to RVT alone, and LVT and SLVT cells come only from repair and the clock tree. With every flavour allowed, synthesis gave 42% SLVT, over the cap. ``make check-vt`` counts the mix of each partition on the final database, leaving out fill, tap and decap cells and the hardened tiles.
+
+.. list-table:: Vt mix of the signed-off tile (``make check-vt``)
+   :header-rows: 1
+
+   * - Vt
+     - Cells
+     - Share
+   * - SLVT
+     - 631
+     - 1.5%
+   * - LVT
+     - 1,974
+     - 4.6%
+   * - RVT
+     - 40,246
+     - 93.9%
+
+The planned leakage recovery after routing is not in the flow, because the tile meets the mix without it. Should it be added, a swap to a higher threshold in the same footprint must be kept only if the worst setup and hold slack of each mode and corner stay where they were. The top's mix is counted once the top is routed, and both levels must sign off with it met.
