@@ -1,9 +1,9 @@
 Ascoli-MLSD design review
 =========================
 
-The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4.
+The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis.
 
-The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. Scripts marked "not written yet" are not in the repository, and the cases that rest on them are open.
+The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. Four cases are still open: R10 (the tile's IR run fed at the top's stack points), R3 (flat insertion over both levels on the routed top), R8 (shift timing at the top) and R11 (the congestion map of the top's global route). R14 rests on the synthesis log alone, and R9 is measured but misses its target.
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +18,27 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - Arming at edge A loads the working levels and tap at A. The top's reference register holds the new set from A+1 and the tiles' registers from A+2, but the first gated tile edge captured a window marked valid, and its first steps ran on the previous arm's references. After the first arm following reset those came from flops that are never reset, and the decisions went unknown.
      - serious
      - A window is valid only when the tile's reference register already holds the set computed from the new working copies. The first valid window is captured at A+2.
-     - ``arm`` (arm, then re-arm with new levels mid-stream, every decision and trigger checked against the model). Four-state run for the first arm after reset, not written yet.
+     - ``arm`` (arm, then re-arm with new levels mid-stream, every decision and trigger checked against the model). ``make check-xprop`` for the first arm after reset, which passes since the AXI read data register is reset (commit 0c05bb0).
    * - R2
      - The trellis step was budgeted at 730 ps of logic, which assumed fast flops. The RVT ``SDFHx1`` at SS has 125 ps clock to QN and 33 ps setup, which leaves (903.3 - 27 - 1.05 x 125 - 33) / 1.05 = 678 ps.
      - serious
      - The step is budgeted at 678 ps of logic with RVT flops. The 2,304 metric and branch-metric registers of a tile may be LVT if placement needs it, within the Vt mix.
-     - Sign-off timing of the routed tile at SS, with scan flops, derates and uncertainty. Vt mix count of the routed tile, not written yet.
+     - Sign-off of the routed tile (SIGNOFF PASS ``mlsd_tile``, setup +8.2 ps, hold +9.5 ps, trellis step +16.1 ps). ``make check-vt`` on the tile: SLVT 1.5%, LVT 4.6%, RVT 93.9%.
    * - R3
      - With RVT clock buffers (``BUFx12`` at 47 ps at SS), the tree from the south pin through the trunk, the tile clock gate and a 4,000-flop tile tree comes to about 590 ps against the 595 ps insertion limit. Nothing is left for the top's flops or the AXI tree.
      - serious
      - Clock buffers and clock gates are SLVT. The budget is 200 ps from the clock pin to a tile clock pin and 330 ps inside the tile, checked at the tile's first clock tree.
-     - Flat insertion and skew script over all flops of both clocks, at the tile's clock tree and then at the top. Not written yet.
+     - ``make check-clock-tree`` on the tile alone: tile share 181.4 ps against 330 ps, skew 20.1 ps at the slow corner. Open at the top, which needs the routed top.
    * - R4
      - The matcher's history and the tap adaptation's lane-0 predecessor survived a disarm. A pattern whose last unmasked symbols straddle a disarm fired at alignment 0 on symbols about 96,000 symbols apart.
      - moderate
      - The history is cleared at disarm and at core reset. An alignment matches only when every unmasked symbol it compares is a valid decision taken since the last arm.
-     - ``split_disarm`` (pattern split across a disarm and re-arm, no trigger allowed).
+     - ``split`` (pattern split across a disarm and re-arm, no trigger allowed).
    * - R5
      - With no TREADY, a gap after block n held its window until block n+1 arrived. Ten idle cycles gave a trigger after 35 cycles against the limit of 27, which has no exception for gaps.
      - moderate
-     - A block whose next beat has not arrived one cycle late is released with its right overlap beyond lane 95 marked missing, and those branch metrics count as 0. The worst latency is 26 cycles, modelled bit for bit.
-     - ``gaps`` (gaps of 1, 2 and 10 cycles after a triggering block, latency measured on each).
+     - A block whose next beat has not arrived one cycle late is released with its right overlap beyond lane 95 marked missing, and those branch metrics count as 0. The worst latency is one cycle above that of a continuous stream, modelled bit for bit.
+     - ``gaps`` (gaps of 1, 2 and 10 cycles after a triggering block): 21 cycles continuous, 22 after a gap, limit 23.
    * - R6
      - A toggle crossing from the AXI domain fires when one domain is reset alone. An AXI reset clears the AXI bit while the core's copy stays set, and a core reset does the reverse.
      - moderate
@@ -53,27 +53,27 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - ``shift`` holds ``scan_en`` at 1, which drives each tile clock gate's test enable. The flow's timer passes no edge through such a gate, and the tile's shift paths got no hold repair, which failed the fast corner at sign-off.
      - moderate
      - The flow's constraints leave ``scan_en`` free. Sign-off's modes hold it by case analysis.
-     - Sign-off timing in ``shift`` at the fast corner, at both levels.
+     - Sign-off of the tile: hold in ``shift`` +9.5 ps at the fast corner. Open at the top.
    * - R9
-     - The tile was sized for 3,700 flops and 10% growth. The pipeline needs over 4,000 flops at ``W`` = 18, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
+     - The tile was sized for 3,700 flops and 10% growth. The pipeline needed over 4,000 flops at the planned overlap, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
      - moderate
-     - The tile is sized from its counted flops with 20% growth, about 58 x 110 um, and is recomputed from the first synthesis with its mean cell area.
-     - Utilization of the placed and of the routed tile (58%) in the floorplan check in CI, not written yet.
+     - The tile is sized from its synthesized area with 20% growth at 58%, which gave 77.166 x 144.72 um.
+     - ``make check-floorplan`` and ``make check-top-floorplan``. Only 7% growth came, so the routed tile reaches 52.2% and the 58% target is missed, which ``make check-top-floorplan`` reports as a failure.
    * - R10
      - The tile's IR run was fed along its whole M5 straps and the top's only at its via stacks, so the drop along the straps between stacks (about 0.9% with stacks 40 um apart) was in neither figure, and the sum could exceed 3%.
      - moderate
      - The tile's run is fed at the points where the top's stacks land. The pitch of the top's M8 straps over the tiles is chosen from that result.
-     - IR run of the tile with its sources at the stack points, then of the top. Not written yet.
+     - Open. The tile's sign-off IR run, fed at its M5 pins, gives 0.19%. The run fed at the stack points is not done.
    * - R11
      - The die of 512 x 256 um did not add up from its parts. With 10 um between the rows and the spine, the spine would be 19 um high and 77% of its middle tracks would carry long buses.
      - moderate
-     - The geometry is restated as tiles of about 58 x 110 um, channels of 10 um within a row, a 5 um edge margin, a die of about 544 x 272 um and a spine of about 42 um.
-     - Floorplan check in CI, not written yet. Congestion map at global routing of the top.
+     - The geometry is restated from the tile's outline, channels of at most 10 um within a row and a 5 um edge margin. The built die is 697.1 x 348.5 um with channels of 9.954 um and a spine of 48.8 um.
+     - ``make check-top-floorplan`` (outline 2.000:1, 16 tiles in 8 columns, channels 9.954 um in both rows). The congestion map at global routing of the top is open.
    * - R12
      - The tiles stay unclocked until the first arm, and their decisions are unknown until then, and an unreset match register made ``trig_index`` unknown after reset.
      - minor
      - ``trig_index`` is reset and loads only with the flag.
-     - Four-state run after reset. Not written yet.
+     - ``make check-xprop``, which checks that no output is unknown after reset.
    * - R13
      - Moving block n to ``HOLD`` only when block n+1 is valid in ``IN`` lost block n across a gap, because ``IN`` captures at every edge.
      - minor
@@ -83,17 +83,17 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - The trellis was to get no retiming because it is a loop, but it is unrolled, and nothing stopped a retiming pass from moving registers between stages.
      - minor
      - The trellis stages are excluded from retiming by name, because the latency limit allows one add-compare-select step a stage.
-     - Tile synthesis log, and the stage structure check of its netlist, not written yet.
+     - Tile synthesis log only. No check of the netlist's stage structure is written.
    * - S1
      - At ``OVERLAP`` 7 or 8, tile 14 also lacks right-overlap samples after a gap. A single right-valid bit for tile 15 would let tile 14 read stale ``IN`` samples.
      - serious
      - ``win_right_valid`` carries one bit per right-overlap step. After a gap every right-overlap sample beyond lane 95 is marked missing, so tile 15 loses all of them and tile 14 only its last ``OVERLAP - 6``.
-     - ``gaps`` at the built ``OVERLAP``. ``mlsd_tile_tb`` runs ``random`` and ``pam4``, which drop right-overlap samples.
+     - ``gaps`` at ``OVERLAP`` = 4. ``mlsd_tile_tb`` runs ``random`` and ``pam4``, which drop right-overlap samples.
    * - S2
-     - Sign-off's ``shift`` mode holds ``scan_en`` at 1 on each tile clock gate, whose test enable then passes no edge in OpenSTA. The 66,272 tile scan flops (16 x 4,142) would have no clock in ``shift`` and their hold checks would vanish.
+     - Sign-off's ``shift`` mode holds ``scan_en`` at 1 on each tile clock gate, whose test enable then passes no edge in OpenSTA. The 48,272 tile scan flops (16 x 3,017) would have no clock in ``shift`` and their hold checks would vanish.
      - serious
      - The flat timing script also times ``shift`` at both corners with ``scan_en`` free, on the final netlists and parasitics, and fails if any tile scan flop is unclocked.
-     - Flat timing script, and the scan shift simulation through all chains. Neither is written yet.
+     - ``make check-flat-timing`` on the tile alone, with ``scan_en`` free in ``shift``: 3,017 flops clocked, hold +10.0 ps slow and +9.5 ps fast. Held at 1, it reports all 3,017 unclocked and fails. ``make check-scan`` shifts 256 bits through the tile's chain with none wrong. The top's chains are not stitched yet.
    * - S3
      - A ready gated combinationally by the core's reset register cannot meet the 900 ps output budget. A ready registered in the AXI domain still accepts a read one AXI edge after ``rst_n`` is seen, while a one-stage core reset has already cleared the state that is read.
      - serious
@@ -103,4 +103,14 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - A holdoff still running at disarm would suppress triggers after the next arm.
      - moderate
      - Each edge that ends a cycle with the trigger disarmed clears the holdoff counter, and so does the core reset. A new arm starts with no holdoff.
-     - ``split_disarm`` (re-arm during a holdoff of 1,000,000 blocks, with a new holdoff of 0).
+     - ``split`` (re-arm during a holdoff of 1,000,000 blocks, with a new holdoff of 0).
+   * - D1
+     - The plan formed each compare of the add-compare-select step as a four-operand modulo sign test beside the candidate adders. At synthesis this cost about 21,000 cells a tile and gave no faster step (566.5 against 572.4 ps of logic at ``OVERLAP`` = 6 with ``ABC_AREA``).
+     - moderate
+     - The candidates are added first and compared as 8-bit sums (commit b62c914).
+     - Run record "Tile first synthesis and the choice of OVERLAP". ``mlsd_tile_tb`` runs ``random``, ``pam4``, ``extremes``, ``ties`` and ``gating`` against the model.
+   * - D2
+     - The tile cell counts of the first synthesis lay far above the 22,000 estimate at every ``OVERLAP`` (35,180 at 4, 46,105 at 6).
+     - moderate
+     - ``OVERLAP`` is set to 4 by the rule of the specification, which gives ``W`` = 14 and a latency limit of 23 cycles.
+     - ``gaps`` (21 and 22 cycles). Sign-off of the tile at ``OVERLAP`` = 4 (SIGNOFF PASS ``mlsd_tile``, 26 checks).
