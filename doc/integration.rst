@@ -1,7 +1,7 @@
 Ascoli-MLSD integration notes
 =============================
 
-Ascoli-MLSD is handed over as one hardened block, ``ascoli_mlsd``, which is placed once for each of the chip's four acquisition channels. It abuts the resampler on its south edge and connects to the acquisition controller and the AXI4-Lite master on its north edge. The outline is about 544 x 272 um (estimate), the east and west edges have no pins, and the supply pins are on M8 and M9. Ports and registers are specified in Ascoli-MLSD interface, and the floorplan and budgets in Ascoli-MLSD specification.
+Ascoli-MLSD is handed over as one hardened block, ``ascoli_mlsd``, which is placed once for each of the chip's four acquisition channels. It abuts the resampler on its south edge and connects to the acquisition controller and the AXI4-Lite master on its north edge. The outline is 697.1 x 348.5 um from the placed top, the east and west edges have no pins, and the supply pins are on M8 and M9. Ports and registers are specified in Ascoli-MLSD interface, and the floorplan and budgets in Ascoli-MLSD specification.
 
 Neighbours
 ----------
@@ -79,18 +79,18 @@ The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high. ``scan_e
    * - ``k`` = 0 to 15
      - ``scan_in[k]``, ``scan_out[k]`` above the column of tile ``k``
      - ``clk``
-     - tile ``k`` (4,142 at ``OVERLAP`` = 6) and part of the top's core-domain flops in its column
+     - tile ``k`` (3,017) and part of the top's core-domain flops in its column
    * - 16
      - ``scan_in[16]``, ``scan_out[16]`` at the middle
      - ``s_axil_aclk``
      - every AXI-domain flop
 
-``scan_en`` is at the middle of the north edge. The chain lengths are given once the chains are inserted.
+``scan_en`` is at the middle of the north edge. The tile's chain is inserted and shifts cleanly in simulation. The top's chains are not yet stitched, so the total length of chains 0 to 15 and the length of chain 16 are not known yet.
 
 Power
 -----
 
-The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. The block's power will be measured on the testbench's workload at the core clock.
+The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. The block's power will be measured on the testbench's workload at the core clock. One tile takes 23.6 mW at the typical corner on that workload, and the top has not been measured.
 
 Hand-off views
 --------------
@@ -127,8 +127,8 @@ The Liberty model holds the arcs at the block's ports only. Timing inside the bl
 Open
 ----
 
-- ``OVERLAP`` is set after the first synthesis, at 4 to 8. It changes the latency (25 cycles at 6, two more or fewer for each symbol) but not the ports of the block.
-- The outline, the cell counts and the pin positions are estimates until the first synthesis and floorplan. The outline then becomes a goal of the block.
+- ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
+- The outline of 697.1 x 348.5 um is now a goal of the block. The tile is placed at 52.2% utilization against 58%, and a smaller tile would shrink the outline.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- The flat timing, clock insertion and skew, IR-drop, four-state and scan shift scripts are not written yet.
-- No view has been built, and the block is not signed off.
+- The tile signs off (26 checks). The top has not been routed with the current RTL, so its views, its sign-off, the flat timing and clock tree checks over both levels, the IR run at the tile's stack points and the top's scan chains are still open.
+- The top's mutation score is 23 of 30 and is being improved. The tile's is 29 of 30.
