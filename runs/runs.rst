@@ -147,4 +147,35 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 
      - 
 
+   * - Top ``rtlfix``, matcher groups registered (commit 8f67c02)
+     - top
+     - detailed placement
+     - -60.0
+     - -1,752
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Top, tap step through step flops (commit 546d2bd)
+     - top
+     - detailed placement, after repair
+     - +2.1
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Top ``pass1`` (first top RTL), clock tree and repair
+     - top
+     - global route
+     - -12.4
+     - 
+     - +10.0 (fast)
+     - 0
+     - 
+     - 
+     - 
+
 Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass`` and ``top_first_placement``.
