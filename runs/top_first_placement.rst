@@ -13,4 +13,30 @@ Placed, the worst slack was -159.7 ps and the total -11.8 ns. The worst path run
 
 The layout picture (``images/ascoli_mlsd_placed.png``) shows the top's logic in one cluster at the middle of the spine, so the decisions of the outer columns travel about half the die. A second run (``lanes``) held the matcher's logic to regions by column and came out worse, -298.7 ps, because the regions split the shared alignment logic.
 
-The fix taken is in the RTL: part of each alignment's compare moves across the match register into the trigger stage, which holds only the first-match encode and the holdoff, and the decisions are decoded once into one-hot before they fan out. The tap adaptation loop, at about -160 ps in flat synthesis, is restructured in the same change. The result of that run is not yet in this table.
+The fix taken is in the RTL: part of each alignment's compare moves across the match register into the trigger stage, which holds only the first-match encode and the holdoff, and the decisions are decoded once into one-hot before they fan out. The tap adaptation loop, at about -160 ps in flat synthesis, was restructured next: a tap step reaches the working tap and the products through two step flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS before repair
+     - TNS before repair
+     - Violating endpoints
+     - WNS after repair
+   * - first RTL
+     - -159.7 ps
+     - -11,805.9 ps
+     - 
+     - 
+   * - matcher groups registered (commit 8f67c02)
+     - -60.0 ps
+     - -1,752 ps
+     - 72
+     - -3.9 ps
+   * - tap step through step flops (commit 546d2bd)
+     - -18.8 ps
+     - -69 ps
+     - 8
+     - +2.1 ps
+
+Not run yet with this RTL: clock tree, routing and sign-off of the top.
