@@ -10,7 +10,8 @@
   "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": true}],
   "bench": {"top": "ascoli_mlsd_tb", "files": ["model/mlsd_model_pkg.sv", "model/ascoli_mlsd_model.sv", "tb/ascoli_mlsd_tb.sv"], "inc": ["rtl"], "data": [], "seconds": 40,
             "plusargs": ["+test=workload +seed=1", "+test=resets +seed=2", "+test=arm +seed=3", "+test=split +seed=4", "+test=gaps +seed=5",
-                         "+test=axi +seed=6", "+test=extremes +seed=7", "+test=random +seed=8"]},
+                         "+test=axi +seed=6", "+test=extremes +seed=7", "+test=random +seed=8",
+                         "+test=twins +seed=9", "+test=twins +seed=10", "+test=lane_terms +seed=11"]},
   "spec": "doc/specification.rst",
   "model": "model/ascoli_mlsd_model.sv",
   "macros": ["mlsd_tile"],

@@ -131,6 +131,9 @@ module ascoli_mlsd_tb;
     bit valid;
     bit [95:0] given;
     bit [191:0] symbols;
+    bit [5:0] raised;
+    bit [5:0] lowered;
+    int error;
   } stream_item_t;
 
   stream_item_t stream_script[$];
@@ -388,6 +391,8 @@ module ascoli_mlsd_tb;
       end else begin
         value = channel_level[symbol] + channel_isi(channel_tap, channel_level[previous_symbol]);
         if (noise > 0) value += random_range(-noise, noise);
+        if (lane < 6 && item.raised[lane]) value += item.error;
+        if (lane < 6 && item.lowered[lane]) value -= item.error;
       end
       block[7*lane +: 7] = saturate_sample(value);
       previous_symbol = 2'(symbol);
@@ -419,6 +424,9 @@ module ascoli_mlsd_tb;
     end else begin
       item.given = '0;
       item.symbols = '0;
+      item.raised = '0;
+      item.lowered = '0;
+      item.error = 0;
       case (stream_mode)
         STREAM_CONTINUOUS: item.valid = 1'b1;
         STREAM_GAPS: item.valid = ($urandom % 100) >= gap_percent;
@@ -440,6 +448,9 @@ module ascoli_mlsd_tb;
     item.valid = 1'b1;
     item.given = '0;
     item.symbols = '0;
+    item.raised = '0;
+    item.lowered = '0;
+    item.error = 0;
     return item;
   endfunction
 
@@ -448,6 +459,9 @@ module ascoli_mlsd_tb;
     item.valid = 1'b0;
     item.given = '0;
     item.symbols = '0;
+    item.raised = '0;
+    item.lowered = '0;
+    item.error = 0;
     return item;
   endfunction
 
@@ -458,6 +472,17 @@ module ascoli_mlsd_tb;
     for (int k = 0; k < count; k++) begin
       item.given[first+k] = 1'b1;
       item.symbols[2*(first+k) +: 2] = pattern[2*(from+k) +: 2];
+    end
+    return item;
+  endfunction
+
+  // even lanes carry symbols 1 to 3 and odd lanes 0 to 2
+  function automatic stream_item_t twin_item();
+    stream_item_t item;
+    item = random_item();
+    for (int lane = 0; lane < LANES; lane++) begin
+      item.given[lane] = 1'b1;
+      item.symbols[2*lane +: 2] = 2'((lane % 2 == 0) ? random_range(1, 3) : random_range(0, 2));
     end
     return item;
   endfunction
@@ -735,6 +760,8 @@ module ascoli_mlsd_tb;
       "axi": test_axi();
       "extremes": test_extremes();
       "random": test_random();
+      "twins": test_twins();
+      "lane_terms": test_lane_terms();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1337,6 +1364,107 @@ module ascoli_mlsd_tb;
       end
     end
     finish_run(20);
+  endtask
+
+  // with TAP 63 and equally spaced levels within +-32 every sample is the sum of two levels, so
+  // raising the symbols by one on even lanes and lowering them by one on odd lanes gives the same
+  // samples. Every window then holds two paths that tie exactly, and the final select keeps the one
+  // with symbols 1 to 3 on even lanes and 0 to 2 on odd lanes. A metric slip that moves one tile to
+  // the other path can put a 0 and a 3 on lanes of the same parity, or two 0s or two 3s on lanes of
+  // different parity, and the pattern looks for such a pair. A tap of 60 to 62 leaves the two paths
+  // a few units apart, and the noise then decides between them.
+  task automatic test_twins();
+    bit [31:0] levels;
+    bit [63:0] pattern;
+    bit [31:0] mask;
+    bit [1:0] first;
+    int spacing;
+    int lowest;
+    int tap;
+    int distance;
+    watchdog_cycles = 20000;
+    start_up();
+    for (int arm = 0; arm < 60; arm++) begin
+      set_control(1'b0, 1'b0, 1'b0);
+      spacing = random_range(12, 21);
+      lowest = random_range(-32, 32 - 3 * spacing);
+      levels = levels_word(lowest, lowest + spacing, lowest + 2 * spacing, lowest + 3 * spacing);
+      tap = random_range(60, 63);
+      distance = random_range(1, 12);
+      first = ($urandom % 2) ? 2'd3 : 2'd0;
+      pattern = '0;
+      pattern[2*(31-distance) +: 2] = first;
+      pattern[63:62] = (distance % 2 == 0) ? ~first : first;
+      mask = (32'd1 << 31) | (32'd1 << (31 - distance));
+      set_channel(levels, tap, random_range(6, 9));
+      configure(levels, 6'(tap), pattern, mask, 20'd0);
+      set_control(1'b1, 1'b0, 1'b1);
+      wait_armed(1'b1);
+      repeat (125) stream_script.push_back(twin_item());
+      wait_cycles(125 + LATENCY_CONTINUOUS + 4);
+    end
+    finish_run(100);
+  endtask
+
+  // tile 0 repeats one symbol pair at lanes first-1, first and first+2, first+3, and the sample at
+  // one of them is raised by the error and at the other lowered by it. With the channel matched
+  // every other error is 0 and the lane terms cancel in every block, so a single lane term taken
+  // wrongly moves the tap. TAP is read after every period.
+  task automatic test_lane_terms();
+    stream_item_t item;
+    bit [31:0] levels;
+    bit [31:0] data;
+    bit [1:0] previous;
+    bit [1:0] current;
+    int spacing;
+    int lowest;
+    int largest;
+    int limit;
+    int tap;
+    int first;
+    watchdog_cycles = 20000;
+    start_up();
+    for (int arm = 0; arm < 12; arm++) begin
+      set_control(1'b0, 1'b0, 1'b0);
+      spacing = random_range(16, 24);
+      lowest = random_range(-40, 40 - 3 * spacing);
+      levels = levels_word(lowest, lowest + spacing, lowest + 2 * spacing, lowest + 3 * spacing);
+
+      // no sample may clip, because a clipped sample leaves an error on its lane
+      largest = (-lowest > lowest + 3 * spacing) ? -lowest : lowest + 3 * spacing;
+      limit = (56 - largest) * 64 / largest;
+      tap = random_range(0, (limit > 63) ? 63 : limit);
+      set_channel(levels, tap, 0);
+      configure(levels, 6'(tap), random_pattern(), sparse_mask(1, 3), 20'd0);
+      set_control(1'b1, 1'b1, 1'b1);
+      wait_armed(1'b1);
+      repeat (3 * 256 + 8) begin
+        item = random_item();
+        first = random_range(1, 2);
+        previous = 2'($urandom);
+        current = 2'($urandom);
+        for (int lane = first - 1; lane <= first + 3; lane += 3) begin
+          item.given[lane+:2] = 2'b11;
+          item.symbols[2*lane +: 4] = {current, previous};
+        end
+        item.error = random_range(1, 7);
+        if ($urandom % 2) begin
+          item.raised[first] = 1'b1;
+          item.lowered[first+3] = 1'b1;
+        end else begin
+          item.lowered[first] = 1'b1;
+          item.raised[first+3] = 1'b1;
+        end
+        stream_script.push_back(item);
+      end
+      repeat (3) begin
+        wait_cycles(256);
+        axi_read(ADDRESS_TAP, data);
+      end
+      wait_cycles(LATENCY_CONTINUOUS);
+      $display("arm %0d: channel tap %0d, working tap %0d", arm, tap, data);
+    end
+    finish_run(100);
   endtask
 
 endmodule
