@@ -20,7 +20,8 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Tile utilization | 58% | 52.2% (missed) | `make check-top-floorplan`, tile run 5 |
 | Channels between tiles | at most 10 um | 9.954 um | `make check-top-floorplan` on the placed top |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.6%, RVT 93.9% | `make check-vt`, tile run 5 |
-| Vt mix, top | same | not measured on a final top | |
+| Vt mix, top | same | placed: SLVT 0.0%, LVT 19.1%, RVT 80.9% of the top's own 28,262 cells (not final) | top placement with the RTL of 546d2bd |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
 | Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | tile alone 207.2 ps and 20.1 ps (slow) | `make check-clock-tree`, tile run 5; top not routed |
 | IR drop, tile | 1% | 0.19% fed at the tile's M5 pins | tile sign-off, bf26bf4 |
 | IR drop, top | 2% | not run | |
