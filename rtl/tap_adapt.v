@@ -31,11 +31,15 @@ module tap_adapt (
     wire        [1:0]  down_high;
     wire        [2:0]  up_count;
     wire        [2:0]  down_count;
-    wire signed [3:0]  term_sum;
     reg  signed [11:0] period_sum;
     reg         [7:0]  period_count;
     wire signed [11:0] period_total;
-    wire        [4:0]  period_low;
+    wire        [5:0]  period_base;
+    wire        [5:0]  period_up;
+    wire        [5:0]  period_down;
+    wire        [5:0]  period_partial;
+    wire        [5:0]  period_carry;
+    wire        [5:0]  period_low;
     wire        [7:0]  period_high_above;
     wire        [7:0]  period_high_below;
     wire               period_carry_up;
@@ -135,15 +139,20 @@ module tap_adapt (
     assign down_high = {term_down[3] & term_down[4] | term_down[3] & term_down[5] | term_down[4] & term_down[5], term_down[3] ^ term_down[4] ^ term_down[5]};
     assign up_count = {1'b0, up_low} + {1'b0, up_high};
     assign down_count = {1'b0, down_low} + {1'b0, down_high};
-    assign term_sum = {1'b0, up_count} - {1'b0, down_count};
 
-    // period of 256 decisions, the upper bits of the sum selected by the carry
-    // out of the low four
-    assign period_low = {1'b0, period_sum[3:0]} + {1'b0, term_sum};
+    // Period of 256 decisions. The low four bits of the sum and the carry into
+    // the upper bits come from one row of full adders and one carry chain, and
+    // the carry selects the upper bits, formed ahead.
+    assign period_base = {2'd0, period_sum[3:0]};
+    assign period_up = {3'd0, up_count};
+    assign period_down = ~{3'd0, down_count};
+    assign period_partial = period_base ^ period_up ^ period_down;
+    assign period_carry = {(period_base[4:0] & period_up[4:0]) | (period_base[4:0] & period_down[4:0]) | (period_up[4:0] & period_down[4:0]), 1'b1};
+    assign period_low = period_partial + period_carry;
     assign period_high_above = period_sum[11:4] + 8'd1;
     assign period_high_below = period_sum[11:4] - 8'd1;
-    assign period_carry_up = period_low[4] & ~term_sum[3];
-    assign period_carry_down = ~period_low[4] & term_sum[3];
+    assign period_carry_up = ~period_low[5] & period_low[4];
+    assign period_carry_down = period_low[5];
     assign period_total[11:4] = ({8{period_carry_up}} & period_high_above) | ({8{period_carry_down}} & period_high_below) | ({8{~period_carry_up & ~period_carry_down}} & period_sum[11:4]);
     assign period_total[3:0] = period_low[3:0];
     assign period_end = adapting & term_valid & (period_count == 8'd255);
