@@ -289,7 +289,7 @@ Arm sequencing
 Retiming
 ~~~~~~~~
 
-The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage. Because the trellis is unrolled, a retiming pass could otherwise move registers between its stages and put parts of two steps in one cycle. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher, which are feed-forward logic. The matcher's group register is such a change. Part of each alignment's compare moved across the match register into the trigger stage, and the tap adaptation was restructured in the same change (commit 8f67c02). The top's placed worst slack went from -159.7 ps at the first placement to -60.0 ps before repair and about -6 ps after placement repair (variant ``rtlfix``).
+The trellis stages are excluded from retiming by name. The latency limit leaves room for exactly one add-compare-select step a stage. Because the trellis is unrolled, a retiming pass could otherwise move registers between its stages and put parts of two steps in one cycle. Retiming combined with logic factoring across registers, as described in "Retiming-based factorization for sequential logic optimization" (S. Bommu, N. O'Neill and M. Ciesielski, ACM Transactions on Design Automation of Electronic Systems, vol. 5, no. 3, 2000), may be applied by hand to the branch metrics and the matcher, which are feed-forward logic. The matcher's group register is such a change. Part of each alignment's compare moved across the match register into the trigger stage, and the tap adaptation was restructured in the same change (commit 8f67c02). The top's placed worst slack went from -159.7 ps at the first placement to -60.0 ps before repair and -3.9 ps after placement repair. Two later changes of the tap adaptation (a tap step applied through two step flops, commit 546d2bd, and the period sum from one row of full adders, commit 04ba166) took it to -3.0 ps before repair and +3.7 ps after.
 
 Floorplan
 ---------

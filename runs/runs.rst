@@ -178,4 +178,15 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 
      - 
 
+   * - Top, period sum from one adder row (commit 04ba166)
+     - top
+     - detailed placement, after repair
+     - +3.7
+     - 0
+     - +21.0 (fast)
+     - 
+     - 
+     - 
+     - 
+
 Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass`` and ``top_first_placement``.

@@ -11,7 +11,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Clock, tile | 903.3 ps | setup +8.2 ps, hold +9.5 ps, every mode and corner | `signoff run signoff/mlsd_tile.toml`, SIGNOFF PASS, bf26bf4 |
-| Clock, top | 903.3 ps | placed WNS -18.8 ps before repair, +2.1 ps after placement repair | top placement with the RTL of 546d2bd (not routed) |
+| Clock, top | 903.3 ps | placed WNS -3.0 ps before repair, +3.7 ps after placement repair | top placement with the RTL of 04ba166 (not routed) |
 | Clock, top, first routing pass | 903.3 ps | global route -12.4 ps setup (slow), +10.0 ps hold (fast), no overflow | variant `pass1` on the first top RTL, 19a9c48 |
 | Throughput | 96 symbols a cycle | 96 | bench `workload`, `signoff --only bench`, 0c05bb0 |
 | Sample to trigger | 27 + 2(OVERLAP - 6) = 23 cycles | 21 continuous, 22 after a gap | bench `workload` and `gaps`, 0c05bb0 |
