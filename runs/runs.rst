@@ -189,4 +189,4 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 
      - 
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass`` and ``top_first_placement``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement`` and ``top_first_route``.
