@@ -85,6 +85,9 @@ tile-final: tile-route
 TILE_LIBS = $(shell $(TILE_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 # views for the top, one corner to a session
+# mlsd_tile_pins.lef is the abstract without its obstructions, which grow with
+# routing: the top's synthesis and floorplan, which read only the outline and
+# the pins, hash it, so that views from a later tile stage leave them current.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_VIEWS=$(TILE_VIEWS) \
 	openroad -no_init -threads $(NUM_CORES) -exit -no_splash flow/mlsd_tile/views.tcl
@@ -93,6 +96,7 @@ tile-views:
 	@mkdir -p $(TILE_VIEWS)
 	$(call staged,views,$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_VIEW_SCRIPTS),$(TILE_VIEW_STAGE) slow fast typical,\
 		( $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/lef.log && \
+		  sed '/^ *OBS *$$/,/^ *END *$$/d' $(TILE_VIEWS)/mlsd_tile.lef > $(TILE_VIEWS)/mlsd_tile_pins.lef && \
 		  TILE_CORNER=slow TILE_LIBS='$(call TILE_LIBS,SLOW)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/slow.log && \
 		  TILE_CORNER=fast TILE_LIBS='$(call TILE_LIBS,FAST)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/fast.log && \
 		  TILE_CORNER=typical TILE_LIBS='$(call TILE_LIBS,TC_NLDM)' $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/typical.log ))

@@ -232,3 +232,27 @@ check-top-floorplan-bad:
 	grep -q '^FAIL tile.*3.* R0 firm, expected fixed in the north row in MX' $(CHECK_DIR)/top_floorplan_bad/make.log && \
 	grep -q '^FAIL south row channels' $(CHECK_DIR)/top_floorplan_bad/make.log && \
 	echo "check_top_floorplan failed on tests/cases/top_floorplan_bad.tcl, as it must"
+
+# the tile's power feed points from the top's grid; the committed copy must equal them
+TILE_POWER_TOP_DB ?= $(CHECK_TOP_RESULTS)/2_floorplan.odb
+TILE_POWER_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
+TILE_POWER_SOURCES := signoff/mlsd_tile.power.toml
+
+.PHONY: tile-power-sources check-tile-power-sources
+
+tile-power-sources:
+	$(call check_inputs,$(TILE_POWER_TOP_DB) $(TILE_POWER_TILE_DB),tile_power_sources)
+	@mkdir -p $(CHECK_DIR)/power
+	TILE_DB=$(TILE_POWER_TILE_DB) TOP_DB=$(TILE_POWER_TOP_DB) SOURCES_OUT=$(CHECK_DIR)/power/mlsd_tile.power.toml \
+		openroad -no_init -no_splash -exit scripts/tile_power_sources.tcl
+	cp $(CHECK_DIR)/power/mlsd_tile.power.toml $(TILE_POWER_SOURCES)
+
+check-tile-power-sources:
+	$(call check_inputs,$(TILE_POWER_TOP_DB) $(TILE_POWER_TILE_DB),tile_power_sources)
+	@mkdir -p $(CHECK_DIR)/power
+	@TILE_DB=$(TILE_POWER_TILE_DB) TOP_DB=$(TILE_POWER_TOP_DB) SOURCES_OUT=$(CHECK_DIR)/power/mlsd_tile.power.toml \
+		openroad -no_init -no_splash -exit scripts/tile_power_sources.tcl
+	@if diff -q $(CHECK_DIR)/power/mlsd_tile.power.toml $(TILE_POWER_SOURCES) > /dev/null; then \
+		echo "tile_power_sources: $(TILE_POWER_SOURCES) equals the points of the built grid"; \
+	else \
+		echo "FAIL tile_power_sources: $(TILE_POWER_SOURCES) differs from the built grid's points (make tile-power-sources)"; exit 1; fi

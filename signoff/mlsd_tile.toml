@@ -1,4 +1,4 @@
-include = "signoff/mlsd_tile.limits.toml"
+include = ["signoff/mlsd_tile.limits.toml", "signoff/mlsd_tile.power.toml"]
 design = "designs/mlsd_tile.json"
 
 [files]

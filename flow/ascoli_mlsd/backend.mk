@@ -13,7 +13,7 @@ TOP_BACKEND_SETTINGS := \
 TOP_BACKEND_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_BACKEND_CORES) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' $(TOP_BACKEND_SETTINGS)
 
 TOP_BACKEND_REPORT := flow/ascoli_mlsd/backend_report.tcl flow/common/report_placed.tcl
-TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl $(TOP_BACKEND_REPORT)
+TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl flow/ascoli_mlsd/clock_balance.tcl $(TOP_BACKEND_REPORT)
 TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
 TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 
@@ -23,7 +23,7 @@ TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 # stage hashes the placed database itself and calls top-place only when it is missing.
 top-cts:
 	@test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) --no-print-directory top-place
-	$(call top_staged,cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CTS),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
+	$(call top_staged,cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TILE_LIBS) $(TOP_CTS),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
 		$(TOP_BACKEND_ORFS) do-cts)
 
 top-route: top-cts

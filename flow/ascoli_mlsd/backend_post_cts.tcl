@@ -5,6 +5,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 report_corner_slack "cts before repair"
+report_tree
+
+# the AXI tree's root delay, matched to the core tree
+source $::env(PROJECT_DIR)/flow/ascoli_mlsd/clock_balance.tcl
+balance_axi_root BUFx2_ASAP7_75t_SL
+# the AXI ports' budgets follow the AXI flops' new mean arrival
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+report_corner_slack "cts after the AXI root delay"
 
 repair_timing_helper
 detailed_placement

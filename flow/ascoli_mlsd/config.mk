@@ -48,7 +48,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # placement
-export PLACE_DENSITY         = 0.60
+# The first routing pass packed the spine's logic at this density into a block
+# about 90 um wide at the middle, where M2 and M3 ran out of room for pin access
+# (runs: "Top first routing pass"). A lower density and padding (two sites each side in
+# global placement, one in detailed placement) spread it along the spine, which is at about 13% utilization as a whole.
+export PLACE_DENSITY         = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ascoli_mlsd/post_global_place.tcl
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/ascoli_mlsd/post_detail_place.tcl
 
 

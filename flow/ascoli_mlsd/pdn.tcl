@@ -15,8 +15,21 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
 
 # M8 straps over each tile, stacked down onto its M5 straps
+# VDD and VSS stand half a pitch apart, centred at half the tile's height
+# modulo that half pitch from the tile's lower edge (pdngen centres the first
+# strap, VSS here, at the offset from it, in either orientation), so that the
+# stacks land at the same tile-local points in the mirrored north row as in the
+# south row, and one set of feed points serves the tile's own drop analysis
+# (design review R10). scripts/tile_power_sources.tcl fails if they do not.
+set tile_master [[ord::get_db] findMaster mlsd_tile]
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set tile_height [expr {[$tile_master getHeight] / double($microns)}]
+set m8_pitch 20.0
+set m8_width 1.6
+set m8_offset [expr {fmod($tile_height / 2, $m8_pitch / 2)}]
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlsd_tile \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 2.4 -pitch 20 -offset 4
+add_pdn_stripe -grid tiles -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114

@@ -23,6 +23,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(TOP_SETTINGS)
 
 # content stamps
+# Synthesis and the floorplan read the tile's views for its pins and outline,
+# so they hash its LEF without obstructions; the clock tree, which balances against the tile's
+# internal clock path, hashes its Liberty (backend.mk).
 # A stage reruns when the hash of its inputs, the stage before it included,
 # differs from the hash recorded when it last passed.
 define top_staged
@@ -38,18 +41,19 @@ endef
 
 TOP_RTL := rtl/mlsd_defs.vh rtl/core_reset.v rtl/stream_window.v rtl/decode_valid.v rtl/arm_control.v \
 	rtl/reference_gen.v rtl/pattern_match.v rtl/trigger_out.v rtl/tap_adapt.v rtl/axil_regs.v rtl/ascoli_mlsd.v
-TOP_TILE_LEF := $(TOP_TILE_VIEWS)/mlsd_tile.lef
+TOP_TILE_LEF := $(TOP_TILE_VIEWS)/mlsd_tile_pins.lef
 TOP_TILE_LIBS := $(TOP_TILE_VIEWS)/mlsd_tile_slow.lib $(TOP_TILE_VIEWS)/mlsd_tile_fast.lib
 TOP_CONFIG := flow/ascoli_mlsd/config.mk flow/ascoli_mlsd/layer_rc.tcl flow/common/wire_rc.tcl \
 	constraints/ascoli_mlsd_flow.sdc constraints/ascoli_mlsd_clocks.sdc constraints/ascoli_mlsd_ports.sdc
 TOP_FLOORPLAN := flow/ascoli_mlsd/floorplan.tcl flow/ascoli_mlsd/pins.tcl flow/ascoli_mlsd/post_floorplan.tcl \
 	flow/ascoli_mlsd/pdn.tcl flow/common/scan_swap.tcl flow/common/netlist.tcl
+TOP_GLOBAL_PLACE := flow/ascoli_mlsd/post_global_place.tcl flow/ascoli_mlsd/scan_chains.tcl
 TOP_PLACE := flow/ascoli_mlsd/post_detail_place.tcl
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-image top-clean
 
 top-synth:
-	$(call top_staged,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_TILE_LIBS),$(TOP_DONT_USE_SYNTH),\
+	$(call top_staged,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_TILE_LEF),$(TOP_DONT_USE_SYNTH),\
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys)
 
 top-floorplan: top-synth
@@ -57,7 +61,7 @@ top-floorplan: top-synth
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-1_synth do-floorplan)
 
 top-global-place: top-floorplan
-	$(call top_staged,global_place,$(TOP_STAMPS)/floorplan,$(TOP_DONT_USE_LAYOUT),\
+	$(call top_staged,global_place,$(TOP_STAMPS)/floorplan $(TOP_GLOBAL_PLACE),$(TOP_DONT_USE_LAYOUT),\
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 top-place: top-global-place

@@ -32,7 +32,7 @@ export ABC_AREA          ?= 1
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.58
-export FLOORPLAN_GROWTH      = 0.20
+export FLOORPLAN_GROWTH      = 0.07
 export FLOORPLAN_ASPECT      = 1.9
 export FLOORPLAN_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/mlsd_tile/floorplan.tcl

@@ -1,0 +1,65 @@
+# The AXI tree gets a matching delay at its root (specification, "Clock trees").
+# The tree builder balances each clock alone, so the AXI domain's few hundred
+# flops come out far earlier than the core tree, which reaches across the die
+# and into the tiles. A chain of SLVT buffers between the s_axil_aclk pin and
+# the root of its tree brings the mean arrival of the AXI flops to that of the
+# top's core flops, at the slow corner, before timing repair.
+
+# mean arrival of each clock's top flops at the slow corner, in ps
+proc clock_means {} {
+  estimate_parasitics -placement
+  return [list [mean_clock_arrival clk slow] [mean_clock_arrival s_axil_aclk slow]]
+}
+
+proc balance_axi_root {buffer_cell {tolerance 10.0} {limit 40}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set port [$block findBTerm s_axil_aclk]
+  set root [$port getNet]
+
+  # the chain stands in the spine's top row, below the pin
+  set box [$port getBBox]
+  set top_row 0
+  foreach row [$block getRows] {
+    set top_row [expr {max($top_row, [[$row getBBox] yMin])}]
+  }
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2}] $top_row]
+
+  lassign [clock_means] core axi
+  utl::info FLW 950 [format "before the AXI root chain: core flops %.1f ps, AXI flops %.1f ps (slow mean)" $core $axi]
+  if {$core - $axi <= $tolerance} {
+    return
+  }
+
+  # the tree's own root moves behind the chain: root -> buffer 1 -> ... -> buffer n -> tail
+  set tail [odb::dbNet_create $block "s_axil_aclk_delayed"]
+  $tail setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $tail
+  }
+  set count 0
+  set feed $root
+  while {$core - $axi > $tolerance && $count < $limit} {
+    incr count
+    if {$count > 1} {
+      # the last buffer so far now drives a link to the new one
+      set link [odb::dbNet_create $block "axi_root_link_$count"]
+      $link setSigType CLOCK
+      [$last findITerm Y] disconnect
+      [$last findITerm Y] connect $link
+      set feed $link
+    }
+    set last [odb::dbInst_create $block $master "axi_root_delay_$count"]
+    $last setLocation {*}$location
+    $last setPlacementStatus PLACED
+    [$last findITerm A] connect $feed
+    [$last findITerm Y] connect $tail
+    lassign [clock_means] core axi
+  }
+  utl::info FLW 951 [format "%d %s in the AXI root: core flops %.1f ps, AXI flops %.1f ps (slow mean)" \
+    $count $buffer_cell $core $axi]
+  if {$core - $axi > $tolerance} {
+    utl::warn FLW 952 [format "the AXI tree is still %.1f ps early after %d buffers" [expr {$core - $axi}] $count]
+  }
+}
