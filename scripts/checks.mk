@@ -233,6 +233,34 @@ check-top-floorplan-bad:
 	grep -q '^FAIL south row channels' $(CHECK_DIR)/top_floorplan_bad/make.log && \
 	echo "check_top_floorplan failed on tests/cases/top_floorplan_bad.tcl, as it must"
 
+# one add-compare-select step in each trellis stage of the tile
+TRELLIS_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
+
+.PHONY: check-trellis-stages check-trellis-stages-bad
+
+check-trellis-stages:
+	$(call check_inputs,$(TRELLIS_NETLIST),trellis_stages)
+	@mkdir -p $(CHECK_DIR)/trellis
+	@TRELLIS_RTL=rtl TRELLIS_NETLIST=$(TRELLIS_NETLIST) TRELLIS_LIBS='$(call CHECK_LIBS,SLOW)' \
+		sta -no_init -no_splash -exit scripts/check_trellis_stages.tcl > $(CHECK_DIR)/trellis/check.log 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|trellis_stages)|^Error' $(CHECK_DIR)/trellis/check.log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(CHECK_DIR)/trellis/check.log | grep -qx 'trellis_stages: PASS'; then \
+		echo "FAIL trellis_stages: no pass from scripts/check_trellis_stages.tcl on $(TRELLIS_NETLIST)"; exit 1; fi
+
+# metric bit 0 of step 5 fed from step 3, which skips a stage
+check-trellis-stages-bad:
+	$(call check_inputs,$(TRELLIS_NETLIST),trellis_stages)
+	@mkdir -p $(CHECK_DIR)/trellis_bad
+	TRELLIS_NETLIST=$(TRELLIS_NETLIST) TRELLIS_LIBS='$(call CHECK_LIBS,SLOW)' BAD_NETLIST=$(CHECK_DIR)/trellis_bad/trellis_stage_skipped.v \
+		sta -no_init -no_splash -exit tests/cases/trellis_stage_skipped.tcl > $(CHECK_DIR)/trellis_bad/create.log 2>&1
+	@if $(CHECK_MAKE) check-trellis-stages TRELLIS_NETLIST=$(CHECK_DIR)/trellis_bad/trellis_stage_skipped.v \
+		CHECK_DIR=$(CHECK_DIR)/trellis_bad > $(CHECK_DIR)/trellis_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/trellis_bad/make.log; echo "check_trellis_stages passed tests/cases/trellis_stage_skipped.tcl"; exit 1; fi; \
+	grep -E '^(FAIL|trellis_stages)' $(CHECK_DIR)/trellis_bad/make.log; \
+	grep -q '^FAIL stage 5: D of step\[5\]\.u_acs\.metric_q\[0\].* reaches step\[3\]\.u_acs\.metric_q\[0\]' \
+		$(CHECK_DIR)/trellis_bad/make.log && \
+	echo "check_trellis_stages failed on tests/cases/trellis_stage_skipped.tcl, as it must"
+
 # the tile's power feed points from the top's grid; the committed copy must equal them
 TILE_POWER_TOP_DB ?= $(CHECK_TOP_RESULTS)/2_floorplan.odb
 TILE_POWER_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
@@ -256,3 +284,28 @@ check-tile-power-sources:
 		echo "tile_power_sources: $(TILE_POWER_SOURCES) equals the points of the built grid"; \
 	else \
 		echo "FAIL tile_power_sources: $(TILE_POWER_SOURCES) differs from the built grid's points (make tile-power-sources)"; exit 1; fi
+
+# the top's feed points under the chip's bump array; the committed copy must equal them
+BUMP_PITCH ?= 40
+BUMP_PAD ?= 16
+TOP_POWER_DB ?= $(CHECK_TOP_RESULTS)/2_floorplan.odb
+TOP_POWER_SOURCES := signoff/ascoli_mlsd.power.toml
+
+.PHONY: top-power-sources check-top-power-sources
+
+top-power-sources:
+	$(call check_inputs,$(TOP_POWER_DB),top_power_sources)
+	@mkdir -p $(CHECK_DIR)/power
+	BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) TOP_DB=$(TOP_POWER_DB) SOURCES_OUT=$(CHECK_DIR)/power/ascoli_mlsd.power.toml \
+		openroad -no_init -no_splash -exit scripts/top_power_sources.tcl
+	cp $(CHECK_DIR)/power/ascoli_mlsd.power.toml $(TOP_POWER_SOURCES)
+
+check-top-power-sources:
+	$(call check_inputs,$(TOP_POWER_DB),top_power_sources)
+	@mkdir -p $(CHECK_DIR)/power
+	@BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) TOP_DB=$(TOP_POWER_DB) SOURCES_OUT=$(CHECK_DIR)/power/ascoli_mlsd.power.toml \
+		openroad -no_init -no_splash -exit scripts/top_power_sources.tcl
+	@if diff -q $(CHECK_DIR)/power/ascoli_mlsd.power.toml $(TOP_POWER_SOURCES) > /dev/null; then \
+		echo "top_power_sources: $(TOP_POWER_SOURCES) equals the points of the built grid"; \
+	else \
+		echo "FAIL top_power_sources: $(TOP_POWER_SOURCES) differs from the built grid's points (make top-power-sources)"; exit 1; fi

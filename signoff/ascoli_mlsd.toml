@@ -1,4 +1,4 @@
-include = "signoff/ascoli_mlsd.limits.toml"
+include = ["signoff/ascoli_mlsd.limits.toml", "signoff/ascoli_mlsd.power.toml"]
 design = "designs/ascoli_mlsd.json"
 patience = 4
 

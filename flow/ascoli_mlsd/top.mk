@@ -24,8 +24,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # content stamps
 # Synthesis and the floorplan read the tile's views for its pins and outline,
-# so they hash its LEF without obstructions; the clock tree, which balances against the tile's
-# internal clock path, hashes its Liberty (backend.mk).
+# so they hash its LEF without obstructions. Placement, which times the tile's
+# paths, and the clock tree, which balances against its internal clock path,
+# hash its Liberty.
 # A stage reruns when the hash of its inputs, the stage before it included,
 # differs from the hash recorded when it last passed.
 define top_staged
@@ -61,7 +62,7 @@ top-floorplan: top-synth
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-1_synth do-floorplan)
 
 top-global-place: top-floorplan
-	$(call top_staged,global_place,$(TOP_STAMPS)/floorplan $(TOP_GLOBAL_PLACE),$(TOP_DONT_USE_LAYOUT),\
+	$(call top_staged,global_place,$(TOP_STAMPS)/floorplan $(TOP_TILE_LIBS) $(TOP_GLOBAL_PLACE),$(TOP_DONT_USE_LAYOUT),\
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 top-place: top-global-place
