@@ -340,7 +340,7 @@ The tile's flops are counted from the pipeline.
 
 Synthesis keeps 3,017 flops, 12 fewer than counted, and the same difference appears at every ``OVERLAP`` of the first synthesis. The tile's single scan chain holds all 3,017.
 
-The die was sized from the synthesized cell area with 20% growth for the clock tree, repair buffers and scan, at 58% utilization and a height of 1.9 times the width. The tree and repair added only 7%, so the signed-off tile reaches 52.2% and misses the 58% target (run record "Tile first pass to GDS"). ``make check-top-floorplan`` fails on this figure, and the die has not been resized.
+The die is sized from the synthesized cell area with 7% growth for the clock tree, repair buffers and scan stitch, at 58% utilization and a height of 1.9 times the width. The growth is the one that the first pass to GDS measured (5,166 to 5,530 um2, run record "Tile first pass to GDS"), where 20% had been allowed and the tile reached only 52.2%.
 
 .. list-table:: Tile area and outline
    :header-rows: 1
@@ -352,17 +352,17 @@ The die was sized from the synthesized cell area with 20% growth for the clock t
      - synthesis, ``OVERLAP`` = 4
      - 5,166 um2
    * - Core area
-     - 5,166 x 1.2 / 0.58, snapped to the placement grid
-     - 10,692.9 um2 (75.006 x 142.56 um)
+     - 5,166 x 1.07 / 0.58, snapped to the placement grid
+     - 9,526.2 um2 (70.848 x 134.46 um)
    * - Die
-     - core and its margin
-     - 77.166 x 144.72 um (11,167.5 um2)
+     - core and its margin of 1.08 um
+     - 73.008 x 136.62 um (9,974.4 um2)
    * - Cell area after routing
-     - sign-off report
-     - 5,529.6 um2
+     - flow's final report
+     - 5,578 um2
    * - Utilization of cells and taps over the core
-     - sign-off report and ``make check-top-floorplan``
-     - 52.2%
+     - flow's final report and ``make check-top-floorplan``
+     - 58.6%
 
 Die and spine
 ~~~~~~~~~~~~~
@@ -377,23 +377,23 @@ The channels between the tiles of a row are at most 10 um wide, and a margin of 
      - Result
    * - Channels in both rows
      - placed top
-     - 9.954 um
+     - 9.984 um
    * - Edge margin
-     - (697.086 - 8 x 77.166 - 7 x 9.954) / 2
+     - (664.032 - 8 x 73.008 - 7 x 9.984) / 2
      - 5.04 um
    * - Die
      - placed top
-     - 697.1 x 348.5 um (2.000:1)
+     - 664.032 x 332.016 um (220,469 um2, 2.000:1)
    * - South row, north row
      - placed top, south row in R0, north row in MX
-     - y = 5.130 um, y = 198.693 um
+     - y = 5.130 um, y = 190.266 um
    * - Spine height
-     - 198.693 - 5.130 - 144.72
-     - 48.8 um
+     - 190.266 - 5.130 - 136.62
+     - 48.5 um
 
 With a tile of width ``w`` and height ``h``, the die height is half the die width, and each step of the tile's height below ``2w`` adds twice that step to the spine. The aspect of 1.9 was chosen for the horizontal tracks of the spine, which carry the long buses.
 
-.. list-table:: Horizontal tracks at the middle of the spine (48.8 um)
+.. list-table:: Horizontal tracks at the middle of the spine (48.5 um)
    :header-rows: 1
 
    * - Layer
@@ -401,15 +401,15 @@ With a tile of width ``w`` and height ``h``, the die height is half the die widt
      - Tracks
    * - M4
      - 48 nm
-     - 1,017
+     - 1,010
    * - M6
      - 64 nm
-     - 763
+     - 758
    * - Total
      -
-     - 1,780
+     - 1,768
 
-The long buses at the middle of the spine need about 500 tracks (estimate), 28% of the 1,780 against a ceiling of 40%. Of these, the three buses that cross the whole width take 118 (the right overlap of tile 15 and the left overlap of tile 0, 28 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. Each of the three crossing buses has a full cycle. The congestion map of the top's global route has not been taken yet.
+The long buses at the middle of the spine need about 500 tracks (estimate), 28% of the 1,768 against a ceiling of 40%. Of these, the three buses that cross the whole width take 118 (the right overlap of tile 15 and the left overlap of tile 0, 28 bits each, and the matcher's 62 bits of history for the alignments near lane 0), and the reference bus to all tiles takes 128. Each of the three crossing buses has a full cycle. The congestion map of the top's global route has not been taken yet.
 
 Pins
 ~~~~
@@ -433,7 +433,7 @@ Pins
      - none
      - 0
 
-Each column receives 84 sample pins within its pitch of 87.1 um, one pin every 1.04 um, or about 16 tracks of M7. The tile pins are on M5, on the tile's spine-side edge. At ``OVERLAP`` = 4 a tile has 247 pins on an edge of 77.2 um, one every 6.5 tracks of M5.
+Each column receives 84 sample pins within its pitch of 83.0 um, one pin every 0.99 um, or about 15 tracks of M7. The tile pins are on M5, on the tile's spine-side edge. At ``OVERLAP`` = 4 a tile has 247 pins on an edge of 73.0 um, 0.24 um (5 tracks of M5) apart.
 
 Clocking
 --------

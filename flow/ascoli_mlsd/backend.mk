@@ -17,7 +17,7 @@ TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl flo
 TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
 TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 
 # A variant may start from a placement copied in from another one, so the tree
 # stage hashes the placed database itself and calls top-place only when it is missing.
@@ -25,6 +25,10 @@ top-cts:
 	@test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) --no-print-directory top-place
 	$(call top_staged,cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TILE_LIBS) $(TOP_CTS),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
 		$(TOP_BACKEND_ORFS) do-cts)
+
+# global route alone, to judge a placement or a tree before detailed routing
+top-grt: top-cts
+	$(TOP_BACKEND_ORFS) do-5_1_grt
 
 top-route: top-cts
 	$(call top_staged,route,$(TOP_STAMPS)/cts $(TOP_ROUTE),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\

@@ -24,7 +24,9 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
 set tile_master [[ord::get_db] findMaster mlsd_tile]
 set microns [[ord::get_db_block] getDbUnitsPerMicron]
 set tile_height [expr {[$tile_master getHeight] / double($microns)}]
-set m8_pitch 20.0
+# At a 20 um pitch the tile's own run, fed at the stacks, dropped 1.61% on VDD
+# against its 1% share, worst 18 um beyond the last strap at the spine edge.
+set m8_pitch 10.0
 set m8_width 1.6
 set m8_offset [expr {fmod($tile_height / 2, $m8_pitch / 2)}]
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlsd_tile \
