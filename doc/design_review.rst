@@ -57,13 +57,13 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
    * - R9
      - The tile was sized for 3,700 flops and 10% growth. The pipeline needed over 4,000 flops at the planned overlap, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
      - moderate
-     - The tile is sized from its synthesized area with 20% growth at 58%, which gave 77.166 x 144.72 um.
-     - ``make check-floorplan`` and ``make check-top-floorplan``. Only 7% growth came, so the routed tile reaches 52.2% and the 58% target is missed, which ``make check-top-floorplan`` reports as a failure.
+     - The tile is sized from its synthesized area at 58% with the 7% growth that the first pass to GDS measured (20% had been allowed and left the tile at 52.2%), which gives 73.008 x 136.62 um.
+     - ``make check-floorplan`` and ``make check-top-floorplan``. The routed tile reaches 58.6% (run record "Tile at 58% and its feed points").
    * - R10
      - The tile's IR run was fed along its whole M5 straps and the top's only at its via stacks, so the drop along the straps between stacks (about 0.9% with stacks 40 um apart) was in neither figure, and the sum could exceed 3%.
      - moderate
      - The tile's run is fed at the points where the top's stacks land. The pitch of the top's M8 straps over the tiles is chosen from that result.
-     - Open. The tile's sign-off IR run, fed at its M5 pins, gives 0.19%. The run fed at the stack points is not done.
+     - Sign-off of the tile fed at the 169 VDD and 182 VSS stack points that ``scripts/tile_power_sources.tcl`` reads from the top's grid: 1.61% with M8 straps every 20 um, 0.46% at the 10 um pitch now used (run record "Tile at 58% and its feed points").
    * - R11
      - The die of 512 x 256 um did not add up from its parts. With 10 um between the rows and the spine, the spine would be 19 um high and 77% of its middle tracks would carry long buses.
      - moderate
@@ -83,7 +83,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - The trellis was to get no retiming because it is a loop, but it is unrolled, and nothing stopped a retiming pass from moving registers between stages.
      - minor
      - The trellis stages are excluded from retiming by name, because the latency limit allows one add-compare-select step a stage.
-     - Tile synthesis log only. No check of the netlist's stage structure is written.
+     - ``make check-trellis-stages`` on the tile netlist: every stage keeps its own metric flops (24, 28, then 32), each fed only from the stage before and its branch metrics. It fails on ``tests/cases/trellis_stage_skipped.tcl``, which feeds one flop from two stages back.
    * - S1
      - At ``OVERLAP`` 7 or 8, tile 14 also lacks right-overlap samples after a gap. A single right-valid bit for tile 15 would let tile 14 read stale ``IN`` samples.
      - serious

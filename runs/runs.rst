@@ -189,4 +189,35 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 
      - 
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement`` and ``top_first_route``.
+   * - Tile, 7% growth, 58% (``tile_resize``, commit b574e5f)
+     - tile
+     - clock tree and repair
+     - +4.3
+     - 0
+     - +10.0
+     - 
+     - 
+     - 42,845
+     - 
+   * - Tile, 7% growth
+     - tile
+     - global route, after repair
+     - -7.8
+     - 
+     - 
+     - 0
+     - 
+     - 42,883
+     - 
+   * - Tile, 7% growth, sign-off (SIGNOFF PASS, commit cef1c32)
+     - tile
+     - GDS
+     - +9.8
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 42,883
+     - 5,534.1
+
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route`` and ``tile_resize``.

@@ -14,7 +14,7 @@ CHECK_LIBS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/mlsd_tile/config.mk -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 # sign-off's own parasitics of a level and corner when newer than its database, else the flow's
-CHECK_SPEF = $(shell spef=build/signoff-full/$(1)/parasitics/$(2).spef; \
+CHECK_SPEF = $(shell spef=build/signoff/$(1)/parasitics/$(2).spef; \
 	if [ -f $$spef ] && [ $$spef -nt $(3)/6_final.odb ]; then echo $$spef; else echo $(3)/6_final.spef; fi)
 
 # fails naming the first missing file

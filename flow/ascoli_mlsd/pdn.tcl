@@ -4,15 +4,23 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine rails under M9 straps, which carry the block's supply pins
-# The kit's spacing rules above M6 break pdngen's default via arrays, so every
-# connection to M8 or M9 gets a cut pitch wide enough for V8.
+# spine rails, M5 and M8 straps, and M9 straps, which carry the block's supply pins
+# The first routing passes stacked the rails straight up to M9, which put a
+# 1.6 um via column through M3 to M8 on every rail at every M9 strap, and left
+# 27,000 router violations, mostly M2 end-of-line at the cells beside them.
+# Narrow M5 straps take the rails up as in the tile, and M8 straps join them
+# to M9. The kit's spacing rules above M6 break pdngen's default via arrays,
+# so every connection to M8 or M9 gets a cut pitch wide enough for V8.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.216 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 20 -offset 4
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # M8 straps over each tile, stacked down onto its M5 straps
 # VDD and VSS stand half a pitch apart, centred at half the tile's height
