@@ -17,7 +17,7 @@ TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl flo
 TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
 TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-final top-eco
 
 # A variant may start from a placement copied in from another one, so the tree
 # stage hashes the placed database itself and calls top-place only when it is missing.
@@ -37,3 +37,19 @@ top-route: top-cts
 top-final: top-route
 	$(call top_staged,final,$(TOP_STAMPS)/route $(TOP_FINAL),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
 		$(TOP_BACKEND_ORFS) do-finish do-gds)
+
+# timing repair on the routed top, in a variant of its own that starts from a copy
+TOP_ECO_VARIANT := $(TOP_VARIANT)_eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
+
+top-eco: top-final
+	$(call top_staged,eco,$(TOP_STAMPS)/final $(TOP_ECO),$(TOP_ECO_MARGINS),\
+		( rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/ && \
+		  rm -f $(TOP_ECO_RESULTS)/6_* && \
+		  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_def.tcl && \
+		  $(TOP_ECO_ORFS) $(TOP_ECO_MARGINS) ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+			run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl && \
+		  $(TOP_ECO_ORFS) do-finish do-gds ))

@@ -1,0 +1,87 @@
+# timing repair on the routed design, read from DEF, with its own extraction for each corner
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_route.def
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# placement estimates
+# With an extraction read (read_spef), the resizer follows global routes for
+# the nets it changes, which do not exist here, and crashes in
+# grt::GRouteDbCbk, so the repair works from estimates with its margins, and
+# the extraction is only reported.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+
+proc report_eco_slack {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    utl::report [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# each signal net's pins and their places, to find the nets the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+report_eco_slack "before, extracted"
+estimate_parasitics -placement
+report_eco_slack "before, estimated"
+set before [signal_nets $block]
+
+# global routing is redone whole after the repair, and nets that the repair
+# leaves alone keep their wires
+remove_fillers
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# new, moved and reconnected nets lose their wires and are routed again
+set touched 0
+dict for {name pins} [signal_nets $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::report "eco: $touched nets to route again"
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
