@@ -591,9 +591,9 @@ The output budget is set by the matcher. The top's side of a ``dec_symbols`` pat
 Power
 -----
 
-The tile's grid has M1 and M2 rails and M5 straps, and its supply pins are on the M5 straps. The top's grid has M8 and M9 straps, which reach the tiles' M5 straps and the spine's rails through via stacks with the cut pitches that the kit's via spacing needs.
+The tile's grid has M1 and M2 rails and M5 straps (0.216 um, VDD and VSS in pairs every 5.4 um), and its supply pins are on the M5 straps. In the top's spine the rails are taken up the same way to M5 straps, which M8 straps (1.6 um, every 10 um) join to the M9 straps (1.6 um, every 20 um) that carry the block's supply pins. Over the tiles, M8 straps every 10 um stack down onto the tiles' M5 straps and are joined to M9. The connections to M8 and M9 use a cut pitch of 0.114 um, which the kit's via spacing needs.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The pitch of the top's M8 straps over the tiles is chosen from that result.
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. Over a tile, VDD and VSS straps of M8 stand half a pitch apart and are placed symmetric about the tile's middle, so that the mirrored north row is fed at the same tile-local points as the south row. ``scripts/tile_power_sources.tcl`` reads those points from the top's grid into the tile's sign-off configuration. The chip feeds the top through a bump array over it, VDD and VSS bumps alternating in a checkerboard of 40 um with pads of 16 um, and ``scripts/top_power_sources.tcl`` writes the M9 points under the pads into the top's configuration.
 
 .. list-table:: Tile power and IR drop (sign-off of ``mlsd_tile``)
    :header-rows: 1
@@ -603,12 +603,15 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - Result
    * - Power
      - typical corner, testbench workload at the core clock
-     - 23.6 mW
-   * - Static IR drop
-     - fed at the tile's M5 supply pins
-     - 0.19% (1.34 mV)
+     - 23.7 mW
+   * - Static IR drop, M8 straps every 20 um over the tile
+     - fed at the 78 VDD and 91 VSS stack points
+     - 1.61%, over the 1% share
+   * - Static IR drop, M8 straps every 10 um over the tile
+     - fed at the 169 VDD and 182 VSS stack points
+     - 0.46% (3.2 mV)
 
-The tile's IR run fed at the top's stack points has not been run yet, so the tile's share of the limit and the M8 pitch over the tiles are still open.
+The pitch of 10 um is used.
 
 Vt mix
 ------
@@ -638,13 +641,13 @@ Synthesis maps to RVT alone, and LVT and SLVT cells come only from repair and th
      - Cells
      - Share
    * - SLVT
-     - 631
+     - 622
      - 1.5%
    * - LVT
-     - 1,974
-     - 4.6%
+     - 2,017
+     - 4.7%
    * - RVT
-     - 40,246
-     - 93.9%
+     - 40,244
+     - 93.8%
 
 The planned leakage recovery after routing is not in the flow, because the tile meets the mix without it. Should it be added, a swap to a higher threshold in the same footprint must be kept only if the worst setup and hold slack of each mode and corner stay where they were. The top's mix is counted once the top is routed, and both levels must sign off with it met.

@@ -309,3 +309,18 @@ check-top-power-sources:
 		echo "top_power_sources: $(TOP_POWER_SOURCES) equals the points of the built grid"; \
 	else \
 		echo "FAIL top_power_sources: $(TOP_POWER_SOURCES) differs from the built grid's points (make top-power-sources)"; exit 1; fi
+
+# the top's drop over its own cells, from sign-off's node voltages, without the
+# one node at each tile's centre where sign-off draws the whole tile's current
+TOP_IR_DIR ?= build/signoff/ascoli_mlsd/ir
+TOP_IR_TILES := ^tile\\\[[0-9]+\\\]\.u_tile$$
+
+.PHONY: check-top-ir check-top-ir-bad
+
+check-top-ir:
+	tclsh scripts/top_ir_nodes.tcl $(TOP_IR_DIR) 0.7 2.0 '$(TOP_IR_TILES)'
+
+check-top-ir-bad:
+	@if tclsh scripts/top_ir_nodes.tcl tests/cases/top_ir_bad 0.7 2.0 '$(TOP_IR_TILES)'; then \
+		echo "top_ir_nodes passed tests/cases/top_ir_bad"; exit 1; fi; \
+	echo "top_ir_nodes failed on tests/cases/top_ir_bad, as it must"

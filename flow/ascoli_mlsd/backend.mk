@@ -13,7 +13,7 @@ TOP_BACKEND_SETTINGS := \
 TOP_BACKEND_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_BACKEND_CORES) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' $(TOP_BACKEND_SETTINGS)
 
 TOP_BACKEND_REPORT := flow/ascoli_mlsd/backend_report.tcl flow/common/report_placed.tcl
-TOP_CTS := flow/ascoli_mlsd/backend.mk flow/ascoli_mlsd/backend_post_cts.tcl flow/ascoli_mlsd/clock_balance.tcl $(TOP_BACKEND_REPORT)
+TOP_CTS := flow/ascoli_mlsd/backend_post_cts.tcl flow/ascoli_mlsd/clock_balance.tcl $(TOP_BACKEND_REPORT)
 TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
 TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 
@@ -42,7 +42,7 @@ top-final: top-route
 TOP_ECO_VARIANT := $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20
 TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
 
 top-eco: top-final

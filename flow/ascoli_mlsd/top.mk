@@ -51,7 +51,7 @@ TOP_FLOORPLAN := flow/ascoli_mlsd/floorplan.tcl flow/ascoli_mlsd/pins.tcl flow/a
 TOP_GLOBAL_PLACE := flow/ascoli_mlsd/post_global_place.tcl flow/ascoli_mlsd/scan_chains.tcl
 TOP_PLACE := flow/ascoli_mlsd/post_detail_place.tcl
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-image top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-image top-final-image top-clean
 
 top-synth:
 	$(call top_staged,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_TILE_LEF),$(TOP_DONT_USE_SYNTH),\
@@ -72,6 +72,13 @@ top-place: top-global-place
 top-image: top-place
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/ascoli_mlsd_place.png \
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
+
+# pictures of the routed top and tile, for runs/images
+top-final-image:
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/ascoli_mlsd_final.png \
+		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
+	TOP_DB=$(TILE_RESULTS)/6_final.odb TOP_IMAGE=$(TILE_WORK)/mlsd_tile_final.png \
+		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_STAMPS)

@@ -34,12 +34,12 @@ proc report_eco_slack {stage} {
   }
 }
 
-# each signal net's pins and their places, to find the nets the repair touches
+# each signal net's pins, cells and places, to find the nets the repair touches
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins "[$inst getName]:[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
   }
   return [lsort $pins]
 }
@@ -61,6 +61,7 @@ set before [signal_nets $block]
 # global routing is redone whole after the repair, and nets that the repair
 # leaves alone keep their wires
 remove_fillers
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -4,27 +4,27 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 
 ![Top after placement: two rows of eight tiles and the spine](runs/images/ascoli_mlsd_placed.png)
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS). The top is placed but has not been routed and signed off with its current RTL. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The tile signs off (SIGNOFF PASS). The top is routed to GDS with no router violation and has had a full `signoff` run, which fails on setup, hold, slew and IR drop (figures below). Every open item stands in `signoff/pending`. RTL freeze is not declared, because the top has not signed off.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Clock, tile | 903.3 ps | setup +8.2 ps, hold +9.5 ps, every mode and corner | `signoff run signoff/mlsd_tile.toml`, SIGNOFF PASS, bf26bf4 |
-| Clock, top | 903.3 ps | placed WNS -3.0 ps before repair, +3.7 ps after placement repair | top placement with the RTL of 04ba166 (not routed) |
-| Clock, top, first routing pass | 903.3 ps | global route -12.4 ps setup (slow), +10.0 ps hold (fast), no overflow | variant `pass1` on the first top RTL, 19a9c48 |
+| Clock, tile | 903.3 ps | setup +9.8 ps, hold +9.0 ps, every mode and corner | `signoff run signoff/mlsd_tile.toml`, SIGNOFF PASS, cef1c32 |
+| Clock, top | 903.3 ps | setup -25.6 ps (31 endpoints, matcher), hold -19.8 ps at FF (39 endpoints, stream inputs) | `signoff run signoff/ascoli_mlsd.toml -D variant=spine`, 53a0374 |
 | Throughput | 96 symbols a cycle | 96 | bench `workload`, `signoff --only bench`, 0c05bb0 |
 | Sample to trigger | 27 + 2(OVERLAP - 6) = 23 cycles | 21 continuous, 22 after a gap | bench `workload` and `gaps`, 0c05bb0 |
 | OVERLAP | 4 to 8, nearest 22,000 tile cells | 4 (35,180 cells at first synthesis) | `runs/tile_synthesis_overlap.rst`, b62c914 |
-| Tile cells | 1.5 x 44,000 (locked) | 41,904 synthesized, 42,851 placed | tile sign-off, bf26bf4 |
-| Tile utilization | 58% | 52.2% (missed) | `make check-top-floorplan`, tile run 5 |
-| Channels between tiles | at most 10 um | 9.954 um | `make check-top-floorplan` on the placed top |
-| Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.6%, RVT 93.9% | `make check-vt`, tile run 5 |
-| Vt mix, top | same | placed: SLVT 0.0%, LVT 19.1%, RVT 80.9% of the top's own 28,262 cells (not final) | top placement with the RTL of 546d2bd |
+| Tile cells | 1.5 x 44,000 (locked) | 41,904 synthesized, 42,883 placed | tile sign-off, cef1c32 |
+| Tile utilization | 58% | 58.6% | `make check-top-floorplan`, tile sign-off, cef1c32 |
+| Channels between tiles | at most 10 um | 9.984 um | `make check-top-floorplan` on variant `spine` |
+| Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.7%, RVT 93.8% | `make check-vt`, cef1c32 |
+| Vt mix, top | same | see `runs/top_second_pass.rst` | `make check-vt` on variant `spine` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
-| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | tile alone 207.2 ps and 20.1 ps (slow) | `make check-clock-tree`, tile run 5; top not routed |
-| IR drop, tile | 1% | 0.19% fed at the tile's M5 pins | tile sign-off, bf26bf4 |
-| IR drop, top | 2% | not run | |
+| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | see `runs/top_second_pass.rst` | `make check-clock-tree` on variant `spine` |
+| IR drop, tile | 1% | 0.46%, fed at the top's 169 VDD and 182 VSS stack points | tile sign-off, cef1c32 |
+| IR drop, top | 2% | 5.31% VDD, 6.63% VSS at the tile centre nodes; 0.78% and 1.21% over the top's own cells | `signoff --only ir` on variant `spine`, `make check-top-ir` |
+| Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `spine` |
 | Input 360 ps, output 450 ps, AXI 900 ps | locked | in the top's SDC, held by `signoff --early` | CI |
 
 ## Layout of the repository
@@ -35,9 +35,9 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | `model/` | bit-exact reference model (SystemVerilog package and a cycle-accurate port-level model) |
 | `tb/` | self-checking testbenches of the top and the tile, and the four-state Icarus bench |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) and for the flow |
-| `flow/` | ORFS settings and hooks: floorplan, pins, power grid, scan swap and stitch, clock tree, views |
-| `scripts/` | the project's own checks: four-state run, scan shift, Vt mix, flat timing, clock tree, floorplans |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `flow/` | ORFS settings and hooks: floorplan, pins, power grid, scan swap and stitch, clock balance, views, ECO |
+| `scripts/` | the project's own checks: four-state run, scan shift, Vt mix, flat timing, clock tree, floorplans, trellis stages, feed points, top drop |
+| `signoff/` | sign-off configurations, the locked limits, the generated feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
 | `tests/cases/` | bad inputs that each own check must reject |
@@ -50,8 +50,10 @@ The tools are the installed OpenROAD, Yosys, Verilator, Icarus Verilog, OpenROAD
 |---|---|
 | `make ci` | the test command: the tile's flow through global placement with its constraint, supply and floorplan checks, `signoff --only lock,design,bench,coverage,mutants` at both levels, and `signoff --early` at both levels |
 | `make tile-final tile-views` | the tile to GDS and its LEF and Liberty views (slow, typical, fast, each in a session of its own) |
-| `make top-place` | the top through placement |
+| `make top-place`, `make top-final` | the top through placement, and to GDS |
+| `make top-eco` | timing repair on the routed top, in a variant of its own (`flow/common/eco.tcl`) |
 | `make signoff` | both levels to GDS, `signoff` at each level, the own checks and the hand-off views in `build/handoff/` |
 | `make checks`, `make checks-bad` | the own checks on the current builds, and each on its bad input |
+| `make tile-power-sources`, `make top-power-sources` | the feed points of each level, written into `signoff/` from the built grids |
 
 Where `signoff` itself cannot judge something the item would stand in `signoff/pending` with a reason starting with `tool:`. There is no such item at present.
