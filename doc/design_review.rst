@@ -3,7 +3,7 @@ Ascoli-MLSD design review
 
 The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis.
 
-The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. Four cases are still open: R10 (the tile's IR run fed at the top's stack points), R3 (flat insertion over both levels on the routed top), R8 (shift timing at the top) and R11 (the congestion map of the top's global route). R14 rests on the synthesis log alone, and R9 is measured but misses its target.
+The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. R8 is still open at the top, where sign-off's hold check fails in both modes on the stream inputs (run record "Top second pass"). R11 is measured on the routed top, where M4 at the middle of the spine (55%) is above the 40% aim.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - With RVT clock buffers (``BUFx12`` at 47 ps at SS), the tree from the south pin through the trunk, the tile clock gate and a 4,000-flop tile tree comes to about 590 ps against the 595 ps insertion limit. Nothing is left for the top's flops or the AXI tree.
      - serious
      - Clock buffers and clock gates are SLVT. The budget is 200 ps from the clock pin to a tile clock pin and 330 ps inside the tile, checked at the tile's first clock tree.
-     - ``make check-clock-tree`` on the tile alone: tile share 181.4 ps against 330 ps, skew 20.1 ps at the slow corner. Open at the top, which needs the routed top.
+     - ``make check-clock-tree`` on the routed top (variant ``spine``): insertion 495.7 ps and skew 70.4 ps over all 51,637 flops of both clocks at the slow corner, tile share at most 183.1 ps against 330 ps. The AXI tree's root gets 18 SLVT buffers (``flow/ascoli_mlsd/clock_balance.tcl``).
    * - R4
      - The matcher's history and the tap adaptation's lane-0 predecessor survived a disarm. A pattern whose last unmasked symbols straddle a disarm fired at alignment 0 on symbols about 96,000 symbols apart.
      - moderate
@@ -53,7 +53,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - ``shift`` holds ``scan_en`` at 1, which drives each tile clock gate's test enable. The flow's timer passes no edge through such a gate, and the tile's shift paths got no hold repair, which failed the fast corner at sign-off.
      - moderate
      - The flow's constraints leave ``scan_en`` free. Sign-off's modes hold it by case analysis.
-     - Sign-off of the tile: hold in ``shift`` +9.5 ps at the fast corner. Open at the top.
+     - Sign-off of the tile: hold in ``shift`` +9.0 ps at the fast corner. At the top (variant ``spine``) ``shift`` fails hold with the same worst path as ``func``, a stream input at -19.8 ps (39 endpoints at the fast corner). Open until the top signs off.
    * - R9
      - The tile was sized for 3,700 flops and 10% growth. The pipeline needed over 4,000 flops at the planned overlap, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
      - moderate
@@ -67,8 +67,8 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
    * - R11
      - The die of 512 x 256 um did not add up from its parts. With 10 um between the rows and the spine, the spine would be 19 um high and 77% of its middle tracks would carry long buses.
      - moderate
-     - The geometry is restated from the tile's outline, channels of at most 10 um within a row and a 5 um edge margin. The built die is 697.1 x 348.5 um with channels of 9.954 um and a spine of 48.8 um.
-     - ``make check-top-floorplan`` (outline 2.000:1, 16 tiles in 8 columns, channels 9.954 um in both rows). The congestion map at global routing of the top is open.
+     - The geometry is restated from the tile's outline, channels of at most 10 um within a row and a 5 um edge margin. The built die is 664.032 x 332.016 um with channels of 9.984 um and a spine of 48.5 um.
+     - ``make check-top-floorplan`` (outline 664.032 x 332.016 um, 2.000:1, 16 tiles in 8 columns, channels 9.984 um in both rows). Global route of the top without overflow, M4 at 17.6% and M6 at 2.6% of their capacity over the die (run record "Top second pass"). At the middle of the spine the routed top uses 551 of 1,010 M4 tracks (55%) and 155 of 758 M6 tracks (20%), 40% of the two together, against the plan's aim of 40% for the long buses; three columns out it is 17 to 25% on M4 (``scripts/spine_tracks.tcl``).
    * - R12
      - The tiles stay unclocked until the first arm, and their decisions are unknown until then, and an unreset match register made ``trig_index`` unknown after reset.
      - minor
@@ -93,7 +93,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - Sign-off's ``shift`` mode holds ``scan_en`` at 1 on each tile clock gate, whose test enable then passes no edge in OpenSTA. The 48,272 tile scan flops (16 x 3,017) would have no clock in ``shift`` and their hold checks would vanish.
      - serious
      - The flat timing script also times ``shift`` at both corners with ``scan_en`` free, on the final netlists and parasitics, and fails if any tile scan flop is unclocked.
-     - ``make check-flat-timing`` on the tile alone, with ``scan_en`` free in ``shift``: 3,017 flops clocked, hold +10.0 ps slow and +9.5 ps fast. Held at 1, it reports all 3,017 unclocked and fails. ``make check-scan`` shifts 256 bits through the tile's chain with none wrong. The top's chains are not stitched yet.
+     - ``make check-flat-timing`` on the tile alone, with ``scan_en`` free in ``shift``: 3,017 flops clocked, hold +10.0 ps slow and +9.5 ps fast. Held at 1, it reports all 3,017 unclocked and fails. ``make check-scan`` shifts 256 bits through each of the top's 17 chains (51,637 flops) with none wrong.
    * - S3
      - A ready gated combinationally by the core's reset register cannot meet the 900 ps output budget. A ready registered in the AXI domain still accepts a read one AXI edge after ``rst_n`` is seen, while a one-stage core reset has already cleared the state that is read.
      - serious

@@ -148,7 +148,7 @@ The block is full scan with the ``SDFHx*`` flops. These have only an inverted ou
      - every AXI-domain flop
      - ``s_axil_aclk``
 
-No chain mixes clocks, so no lockup latch is needed. The tile's chain holds its 3,017 ``SDFH`` flops, and ``make check-scan`` shifts 256 bits through it with none wrong. The top's chains are not yet stitched, and the top ties ``scan_out`` low until they are.
+No chain mixes clocks, so no lockup latch is needed. The RTL ties the top's ``scan_out`` low and leaves each tile's ``scan_out`` open. After global placement ``flow/ascoli_mlsd/scan_chains.tcl`` joins each tile's ``scan_out`` to the core-domain flops of its column and row half, in serpentine order towards the north edge, and puts a buffer before each ``scan_out`` port. The tile's chain holds its 3,017 ``SDFH`` flops. On the routed top the chains hold 3,017 to 3,471 flops (chain 16 holds 293), and ``make check-scan`` shifts 256 bits through each of the 17 with none wrong.
 
 Pipeline
 --------
@@ -476,7 +476,26 @@ The top's flops and the AXI flops are balanced to the tile flops. At the budget 
      - ``make check-clock-tree``, tile alone
      - 20.1 ps (13.0 ps at the fast corner)
 
-The check over both levels needs the routed top and has not been run.
+The tree builder balances each clock alone. It clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds SLVT buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops reaches that of the top's core flops at the slow corner.
+
+.. list-table:: Clock trees of the routed top (variant ``spine``, slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Result
+   * - Buffers at the AXI root
+     - flow, after the tree
+     - 18 ``BUFx2_ASAP7_75t_SL``
+   * - Insertion delay over all 51,637 flops of both clocks
+     - ``make check-clock-tree``, flat
+     - 425.3 to 495.7 ps (limit 595 ps)
+   * - Skew over all flops of both clocks
+     - ``make check-clock-tree``, flat
+     - 70.4 ps (limit 100 ps)
+   * - Tile share from its clock pin
+     - ``make check-clock-tree``, flat
+     - at most 183.1 ps against 330 ps
 
 Timing budgets
 --------------

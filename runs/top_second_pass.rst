@@ -72,4 +72,66 @@ Detailed routing of ``base`` started at 27,100 violations and came down to 210 a
         srcs: net:net17647 net:VSS
         bbox = (246.7080, 158.7290) - (246.7260, 158.7430) on Layer M3
 
-The spine's rails were stacked from M2 straight to the 1.6 um M9 straps, which put a via column through M3 to M8 on every rail at every M9 strap. Variant ``spine`` takes the rails up through 0.216 um M5 straps every 5.4 um, as in the tile, and M8 straps every 10 um across the spine, joined to M9 (commit 53a0374). Its first router iteration ended at 18,169 violations against 27,100. ``base`` was stopped at iteration 12 with 147 violations left.
+The spine's rails were stacked from M2 straight to the 1.6 um M9 straps, which put a via column through M3 to M8 on every rail at every M9 strap. Variant ``spine`` takes the rails up through 0.216 um M5 straps every 5.4 um, as in the tile, and M8 straps every 10 um across the spine, joined to M9 (commit 53a0374). Its first router iteration ended at 18,169 violations against 27,100, and the router finished clean after eight iterations, in 67 minutes on 8 threads. ``base`` was stopped at iteration 12 with 147 violations left.
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - ``base`` (rails stacked to M9)
+     - ``spine`` (rails through M5 and M8)
+   * - 0
+     - 27,100
+     - 18,169
+   * - 1
+     - 7,613
+     - 4,856
+   * - 2
+     - 1,281
+     - 3,544
+   * - 4
+     - 684
+     - 3
+   * - 8
+     - 326
+     - 0
+   * - 10
+     - 210
+     - 
+
+Sign-off
+--------
+
+``signoff run signoff/ascoli_mlsd.toml -D variant=spine`` passed 25 checks and failed four::
+
+    FAIL  electrical   7 of 13 items passed, 123 s
+            fail slew/func/SS: 44 pins over; worst input131/A 0.4305 ns (at most 0.32), scan_out_3_buffer/Y 0.4285 ns (at most 0.32)
+    FAIL  slack        23 of 30 items passed, 124 s
+            fail setup/func/SS: -0.025551 ns (at least 0), u_arm_control.work_mask[16]$_DFFE_PP_/QN to u_pattern_match.group_match[114]$_DFF_P_/D; 31 of 10382 endpoints miss, by 0.2314 ns in all
+            fail hold/func/FF: -0.01976 ns (at least 0), s_axis_tdata[11] to u_stream_window.in_block[11]$_DFF_P_/D; 39 of 10382 endpoints miss, by 0.1238 ns in all
+    FAIL  ir           0 of 2 items passed, 518 s
+            fail drop/VDD: 7.9454 % (at most 2), 55.6 mV at tile[6].u_tile (289.278, 73.44)
+            fail drop/VSS: 10.78 % (at most 2), 75.5 mV at tile[3].u_tile (122.862, 258.576)
+    FAIL  drc          3 of 4 items passed, 2554 s
+            fail rule/M6.W.2: 1527 of 'Max. vertical width of M6 : 640nm' at (312.17, 165.24) in ascoli_mlsd, ...
+
+The setup misses start at the working mask and pattern registers, whose ``QN`` drives six loads at a slew of 133 ps, and end at the matcher's group registers. The hold misses are the stream inputs into the ``IN`` registers at the fast corner. The slew misses are on input ports whose nets cross a tile row to the first buffer in the spine, since no row lies between, and on the buffers that the scan stitch put at each chain's end, which drive a tile row's height to the north edge. The scripted ECO (``make top-eco``) targets these three.
+
+The drop is reported at one node at each tile's centre, where sign-off draws the tile's whole current. The first run fed each bump at one point on its strap. Fed along the strap under the whole 16 um pad (commit 28af586), ``signoff --only ir`` gave 5.31% on VDD and 6.63% on VSS at those nodes, and ``make check-top-ir`` reads 0.78% and 1.21% over every other node (the top's own cells). The top's 1.6 um M8 and M9 straps are thin at the kit's resistance, and are to be widened in the next pass.
+
+M6.W.2 is broken by the M6 pads of the via stacks from the M5 straps to the 1.6 um M8 straps, which are 1.6 um tall on a horizontal layer whose width across its direction may not exceed 640 nm. The next pass needs narrower M8 straps where they stack onto M5.
+
+.. list-table:: Own checks on variant ``spine``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-scan-top``
+     - 17 chains, 51,637 flops (3,017 to 3,471 a chain for 0 to 15, 293 in chain 16), 256 bits each, none wrong, 26 minutes in Icarus
+   * - ``make check-clock-tree-top``, slow
+     - insertion 495.7 ps (limit 595), skew 70.4 ps over all 51,637 flops of both clocks (limit 100), tile share at most 183.1 ps (budget 330)
+   * - ``scripts/spine_tracks.tcl`` on the routed top
+     - horizontal tracks used at the middle of the spine: M2 39%, M4 55% (551 of 1,010), M6 20% (155 of 758); 6 to 25% at the outer cuts
+   * - ``make check-top-floorplan``
+     - outline 664.032 x 332.016 um, channels 9.984 um, tile utilization 58.6%
+

@@ -29,22 +29,41 @@ foreach fraction {0.125 0.25 0.375 0.5 0.625 0.75 0.875} {
 }
 set layers {M2 M4 M6}
 set counts {}
+# horizontal segments are runs between successive points of one path on one layer
+proc count_segment {layer x0 y0 x1 y1} {
+  upvar counts counts cuts cuts layers layers south_top south_top north_bottom north_bottom
+  if {$layer ni $layers || $y0 != $y1 || $y0 < $south_top || $y0 > $north_bottom} return
+  set low [expr {min($x0, $x1)}]
+  set high [expr {max($x0, $x1)}]
+  foreach cut $cuts {
+    if {$low < $cut && $high > $cut} {
+      dict incr counts "$layer,$cut"
+    }
+  }
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni $layers} continue
-    if {[$shape yMin] < $south_top || [$shape yMax] > $north_bottom} continue
-    foreach cut $cuts {
-      if {[$shape xMin] < $cut && [$shape xMax] > $cut} {
-        dict incr counts "$layer,$cut"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        count_segment $layer {*}$last {*}$point
       }
+      set last $point
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getLayer] getName]
     }
   }
 }
