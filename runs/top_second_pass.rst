@@ -132,6 +132,10 @@ M6.W.2 is broken by the M6 pads of the via stacks from the M5 straps to the 1.6 
      - insertion 495.7 ps (limit 595), skew 70.4 ps over all 51,637 flops of both clocks (limit 100), tile share at most 183.1 ps (budget 330)
    * - ``scripts/spine_tracks.tcl`` on the routed top
      - horizontal tracks used at the middle of the spine: M2 39%, M4 55% (551 of 1,010), M6 20% (155 of 758); 6 to 25% at the outer cuts
+   * - ``make check-vt``
+     - 31,409 top cells: SLVT 2.8%, LVT 20.1%, RVT 77.1%
+   * - ``make check-flat-timing-top``, func, slow
+     - setup -25.6 ps (TNS -274.3 ps), hold -2.6 ps, 51,637 registers, none unclocked
    * - ``make check-top-floorplan``
      - outline 664.032 x 332.016 um, channels 9.984 um, tile utilization 58.6%
 

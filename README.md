@@ -19,12 +19,13 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Tile utilization | 58% | 58.6% | `make check-top-floorplan`, tile sign-off, cef1c32 |
 | Channels between tiles | at most 10 um | 9.984 um | `make check-top-floorplan` on variant `spine` |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.7%, RVT 93.8% | `make check-vt`, cef1c32 |
-| Vt mix, top | same | see `runs/top_second_pass.rst` | `make check-vt` on variant `spine` |
+| Vt mix, top | same | SLVT 2.8%, LVT 20.1%, RVT 77.1% of the top's own 31,409 cells | `make check-vt` on variant `spine`, 53a0374 |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
-| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | see `runs/top_second_pass.rst` | `make check-clock-tree` on variant `spine` |
+| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | 495.7 ps and 70.4 ps over all 51,637 flops (slow) | `make check-clock-tree` on variant `spine`, 53a0374 |
 | IR drop, tile | 1% | 0.46%, fed at the top's 169 VDD and 182 VSS stack points | tile sign-off, cef1c32 |
 | IR drop, top | 2% | 5.31% VDD, 6.63% VSS at the tile centre nodes; 0.78% and 1.21% over the top's own cells | `signoff --only ir` on variant `spine`, `make check-top-ir` |
-| Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `spine` |
+| Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `spine`, 53a0374 |
+| Flat timing | met in both modes and corners | func, slow: setup -25.6 ps, hold -2.6 ps | `make check-flat-timing-top` on variant `spine`, 53a0374 |
 | Input 360 ps, output 450 ps, AXI 900 ps | locked | in the top's SDC, held by `signoff --early` | CI |
 
 ## Layout of the repository
