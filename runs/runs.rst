@@ -220,4 +220,65 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 42,883
      - 5,534.1
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route`` and ``tile_resize``.
+   * - Top ``base`` (``top_second_pass``), spine at density 0.35, AXI root delayed
+     - top
+     - detailed placement, after repair
+     - -2.4
+     - -4.6
+     - +20.8 (fast, ideal clocks)
+     - 
+     - 
+     - 
+     - 4,044.0
+   * - Top ``base``
+     - top
+     - global route, after repair
+     - +0.3
+     - 0
+     - -11.2 (fast)
+     - 0
+     - 
+     - 
+     - 
+   * - Top ``base``, rails stacked to M9 (stopped)
+     - top
+     - detailed route, iteration 12
+     - 
+     - 
+     - 
+     - 
+     - 147
+     - 
+     - 
+   * - Top ``spine``, rails through M5 and M8 (commit 53a0374)
+     - top
+     - global route, after repair
+     - +0.6
+     - 0
+     - -13.0 (fast)
+     - 0
+     - 
+     - 
+     - 
+   * - Top ``spine``, sign-off (SIGNOFF FAIL: slack, electrical, ir, drc)
+     - top
+     - GDS
+     - -25.6
+     - -231.4
+     - -19.8 (fast)
+     - 
+     - 0 (router), 1,527 M6.W.2 (deck)
+     - 31,409
+     - 4,168.3
+   * - Top ``spine_eco`` (stopped)
+     - top
+     - ECO detailed route, iteration 6
+     - 
+     - 
+     - 
+     - 
+     - 62
+     - 
+     - 
+
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize`` and ``top_second_pass``.

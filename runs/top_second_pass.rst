@@ -139,3 +139,17 @@ M6.W.2 is broken by the M6 pads of the via stacks from the M5 straps to the 1.6 
    * - ``make check-top-floorplan``
      - outline 664.032 x 332.016 um, channels 9.984 um, tile utilization 58.6%
 
+
+ECO
+---
+
+``make top-eco`` took variant ``spine`` into ``spine_eco``. The routed database goes through DEF, because loaded from the .odb the global router's callbacks crashed the resizer at its first change (``grt::GRouteDbCbk::instItermsDirty``), and the repair works from placement estimates, because with an extraction read the resizer followed global routes that do not exist and crashed (``makeBufferedNetGroute``). The estimates read the slow setup 26.5 ps better than the extraction, so the setup margin is 30 ps and the hold margin 15 ps::
+
+    eco before, extracted slow: setup wns -25.6 tns -231.4, hold wns 7.7 tns 0.0
+    eco before, extracted fast: setup wns 187.3 tns 0.0, hold wns -13.6 tns -20.2
+    eco before, estimated slow: setup wns 0.9 tns 0.0, hold wns 30.0 tns 0.0
+    eco before, estimated fast: setup wns 127.8 tns 0.0, hold wns 8.7 tns 0.0
+
+The repair fixed 91 slew misses (60 buffers, 8 cells resized), resized 192 cells for setup (154 of them to a faster Vt), and added 234 hold buffers, which left 1,227 nets to route again. The router came down from 9,714 violations to 62 in four iterations and stayed there (M1 spacing 12, M2 spacing 21, M2 shorts 27), at 40 GB, and the run was stopped before it could finish, so ``spine_eco`` has no GDS and was not signed off. The M1 violations, which the router cannot mend, point to cells legalized against each other: the ECO's ``detailed_placement`` ran without the flow's one-site padding, which ``flow/common/eco.tcl`` now sets. That change has not been run.
+
+Not done in this pass: a routed ECO and its sign-off, a grid that meets the top's drop and M6.W.2, and RTL freeze.

@@ -4,7 +4,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 
 ![Top after placement: two rows of eight tiles and the spine](runs/images/ascoli_mlsd_placed.png)
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS). The top is routed to GDS with no router violation and has had a full `signoff` run, which fails on setup, hold, slew and IR drop (figures below). Every open item stands in `signoff/pending`. RTL freeze is not declared, because the top has not signed off.
+**Status: not signed off.** The tile signs off (SIGNOFF PASS). The top is routed to GDS with no router violation (variant `spine`) and has had a full `signoff` run, which passes 25 checks and fails on setup, hold, slew, IR drop and one DRC rule (figures below). A scripted ECO on the routed top repaired the timing and slew misses on estimates, but its routing stopped at 62 violations and it has no GDS. Every open item stands in `signoff/pending`. RTL freeze is not declared, because the top has not signed off. The run records are in `runs/`, the second pass of the top in `runs/top_second_pass.rst`.
 
 ## Targets and results
 
@@ -23,6 +23,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
 | Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | 495.7 ps and 70.4 ps over all 51,637 flops (slow) | `make check-clock-tree` on variant `spine`, 53a0374 |
 | IR drop, tile | 1% | 0.46%, fed at the top's 169 VDD and 182 VSS stack points | tile sign-off, cef1c32 |
+| DRC, top | no rule beyond a stock block's | M6.W.2 at 1,527 places (via stacks from M5 to the 1.6 um M8 straps) | `signoff` on variant `spine`, 53a0374 |
 | IR drop, top | 2% | 5.31% VDD, 6.63% VSS at the tile centre nodes; 0.78% and 1.21% over the top's own cells | `signoff --only ir` on variant `spine`, `make check-top-ir` |
 | Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `spine`, 53a0374 |
 | Flat timing | met in both modes and corners | func, slow: setup -25.6 ps, hold -2.6 ps | `make check-flat-timing-top` on variant `spine`, 53a0374 |
