@@ -1,7 +1,7 @@
 Ascoli-MLSD integration notes
 =============================
 
-Ascoli-MLSD is handed over as one hardened block, ``ascoli_mlsd``, which is placed once for each of the chip's four acquisition channels. It abuts the resampler on its south edge and connects to the acquisition controller and the AXI4-Lite master on its north edge. The outline is 697.1 x 348.5 um from the placed top, the east and west edges have no pins, and the supply pins are on M8 and M9. Ports and registers are specified in Ascoli-MLSD interface, and the floorplan and budgets in Ascoli-MLSD specification.
+Ascoli-MLSD is handed over as one hardened block, ``ascoli_mlsd``, which is placed once for each of the chip's four acquisition channels. It abuts the resampler on its south edge and connects to the acquisition controller and the AXI4-Lite master on its north edge. The outline is 664.032 x 332.016 um from the placed top, the east and west edges have no pins, and the supply pins are the M9 straps, fed from a bump array over the block (40 um checkerboard, 16 um pads). Ports and registers are specified in Ascoli-MLSD interface, and the floorplan and budgets in Ascoli-MLSD specification.
 
 Neighbours
 ----------
@@ -128,7 +128,7 @@ Open
 ----
 
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
-- The outline of 697.1 x 348.5 um is now a goal of the block. The tile is placed at 52.2% utilization against 58%, and a smaller tile would shrink the outline.
+- The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is to become a goal of the block at RTL freeze.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- The tile signs off (26 checks). The top has not been routed with the current RTL, so its views, its sign-off, the flat timing and clock tree checks over both levels, the IR run at the tile's stack points and the top's scan chains are still open.
-- The top's mutation score is 23 of 30 and is being improved. The tile's is 29 of 30.
+- The tile signs off (27 checks). The top is routed and has had a full sign-off run, which fails on setup (-25.6 ps), hold (-19.8 ps), slew (44 pins), IR drop at the tiles' nodes and DRC rule M6.W.2. Its scan chains shift clean, and the flat clock tree meets its limits (495.7 ps, 70.4 ps).
+- The top's mutation score is 30 of 30 and 19 of 20 in control. The tile's is 29 of 30.
