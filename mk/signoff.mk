@@ -19,7 +19,7 @@ checks:
 
 checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
-		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad
+		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad
 
 # hand-off views of both levels
 handoff:

@@ -266,7 +266,7 @@ TILE_POWER_TOP_DB ?= $(CHECK_TOP_RESULTS)/2_floorplan.odb
 TILE_POWER_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
 TILE_POWER_SOURCES := signoff/mlsd_tile.power.toml
 
-.PHONY: tile-power-sources check-tile-power-sources
+.PHONY: tile-power-sources check-tile-power-sources check-tile-power-sources-bad
 
 tile-power-sources:
 	$(call check_inputs,$(TILE_POWER_TOP_DB) $(TILE_POWER_TILE_DB),tile_power_sources)
@@ -324,3 +324,15 @@ check-top-ir-bad:
 	@if tclsh scripts/top_ir_nodes.tcl tests/cases/top_ir_bad 0.7 2.0 '$(TOP_IR_TILES)'; then \
 		echo "top_ir_nodes passed tests/cases/top_ir_bad"; exit 1; fi; \
 	echo "top_ir_nodes failed on tests/cases/top_ir_bad, as it must"
+
+check-tile-power-sources-bad:
+	$(call check_inputs,$(TILE_POWER_TOP_DB) $(TILE_POWER_TILE_DB),tile_power_sources)
+	@mkdir -p $(CHECK_DIR)/power_bad
+	TOP_DB=$(TILE_POWER_TOP_DB) BAD_DB=$(CHECK_DIR)/power_bad/moved.odb \
+		openroad -no_init -no_splash -exit tests/cases/tile_power_sources_moved.tcl > $(CHECK_DIR)/power_bad/create.log 2>&1
+	@if TILE_DB=$(TILE_POWER_TILE_DB) TOP_DB=$(CHECK_DIR)/power_bad/moved.odb SOURCES_OUT=$(CHECK_DIR)/power_bad/sources.toml \
+		openroad -no_init -no_splash -exit scripts/tile_power_sources.tcl > $(CHECK_DIR)/power_bad/check.log 2>&1; then \
+		cat $(CHECK_DIR)/power_bad/check.log; echo "tile_power_sources passed a moved tile"; exit 1; fi; \
+	grep '^FAIL' $(CHECK_DIR)/power_bad/check.log; \
+	grep -q '^FAIL tile_power_sources: VDD: M8 straps at tile-local y' $(CHECK_DIR)/power_bad/check.log && \
+	echo "tile_power_sources failed on tests/cases/tile_power_sources_moved.tcl, as it must"
