@@ -150,6 +150,6 @@ ECO
     eco before, estimated slow: setup wns 0.9 tns 0.0, hold wns 30.0 tns 0.0
     eco before, estimated fast: setup wns 127.8 tns 0.0, hold wns 8.7 tns 0.0
 
-The repair fixed 91 slew misses (60 buffers, 8 cells resized), resized 192 cells for setup (154 of them to a faster Vt), and added 234 hold buffers, which left 1,227 nets to route again. The router came down from 9,714 violations to 62 in four iterations and stayed there (M1 spacing 12, M2 spacing 21, M2 shorts 27), at 40 GB, and the run was stopped before it could finish, so ``spine_eco`` has no GDS and was not signed off. The M1 violations, which the router cannot mend, point to cells legalized against each other: the ECO's ``detailed_placement`` ran without the flow's one-site padding, which ``flow/common/eco.tcl`` now sets. That change has not been run.
+The repair fixed 91 slew misses (60 buffers, 8 cells resized), resized 192 cells for setup (154 of them to a faster Vt), and added 234 hold buffers, which left 1,227 nets to route again. The router came down from 9,714 violations to 62 in four iterations and stayed there (M1 spacing 12, M2 spacing 21, M2 shorts 27), at 40 GB, and the run was stopped before it could finish, so ``spine_eco`` has no GDS and was not signed off. The M1 violations, which the router cannot mend, point to cells legalized against each other: the ECO's ``detailed_placement`` ran without the flow's one-site padding, which ``flow/common/eco.tcl`` now sets. A second run with the padding rerouted 1,327 nets, and its router ended the first iteration at 8,653 violations and was still in the second when this record was written, so its outcome is not known here.
 
 Not done in this pass: a routed ECO and its sign-off, a grid that meets the top's drop and M6.W.2, and RTL freeze.
