@@ -45,7 +45,7 @@ TILE_RTL := rtl/mlsd_defs.vh rtl/clock_gate.v rtl/mlsd_delay_line.v rtl/mlsd_bra
 TILE_CONFIG := flow/mlsd_tile/config.mk flow/common/wire_rc.tcl
 TILE_SDC := constraints/mlsd_tile_flow.sdc constraints/mlsd_tile_clock.sdc constraints/mlsd_tile_ports.sdc
 TILE_FLOORPLAN := flow/mlsd_tile/floorplan.tcl flow/mlsd_tile/pins.tcl flow/mlsd_tile/post_floorplan.tcl \
-	flow/mlsd_tile/pdn.tcl flow/common/scan_swap.tcl
+	flow/mlsd_tile/pdn.tcl flow/mlsd_tile/post_pdn.tcl signoff/mlsd_tile.power.toml flow/common/scan_swap.tcl
 TILE_GLOBAL_PLACE := flow/mlsd_tile/post_global_place.tcl flow/common/scan_stitch.tcl
 TILE_PLACE := flow/mlsd_tile/post_detail_place.tcl flow/common/report_placed.tcl
 TILE_CTS := flow/mlsd_tile/post_cts.tcl

@@ -1,9 +1,9 @@
-TOP_BACKEND_CORES ?= 6
+TOP_BACKEND_CORES ?= 10
 TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_final.gds
 
 TOP_BACKEND_SETTINGS := \
 	CTS_BUF_LIST='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
-	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0 \
+	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 CAP_MARGIN=20 \
 	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc \
 	POST_CTS_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_cts.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_global_route.tcl \
@@ -19,10 +19,13 @@ TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
 
 .PHONY: top-cts top-grt top-route top-final top-eco
 
-# A variant may start from a placement copied in from another one, so the tree
-# stage hashes the placed database itself and calls top-place only when it is missing.
+# The tree stage hashes the placed database itself, so that a variant may start
+# from a placement copied in from another one (TOP_COPIED_PLACEMENT=1); otherwise
+# it brings the placement up to date first.
+TOP_COPIED_PLACEMENT ?= 0
 top-cts:
-	@test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) --no-print-directory top-place
+	@if [ "$(TOP_COPIED_PLACEMENT)" = 1 ]; then test -f $(TOP_RESULTS)/3_place.odb; \
+	else $(MAKE) --no-print-directory top-place; fi
 	$(call top_staged,cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TILE_LIBS) $(TOP_CTS),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
 		$(TOP_BACKEND_ORFS) do-cts)
 

@@ -56,7 +56,13 @@ export PLACE_DENSITY         = 0.35
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ascoli_mlsd/post_global_place.tcl
-export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
+# The scan outputs leave at the north edge, across a tile row: a BUFx2 there
+# broke the slew limit (0.43 ns) in the first routed top.
+export SCAN_OUT_BUFFER       = BUFx6f_ASAP7_75t_R
+# Repair keeps slew and load a fifth inside their limits, since the routed top
+# came out above the estimates at global route.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/ascoli_mlsd/post_detail_place.tcl
 
 
@@ -66,4 +72,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/ascoli_mlsd/post_cts.tcl
 export TOP_SDC                = $(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 40

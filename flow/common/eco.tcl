@@ -57,6 +57,10 @@ report_eco_slack "before, extracted"
 estimate_parasitics -placement
 report_eco_slack "before, estimated"
 set before [signal_nets $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] "[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
+}
 
 # global routing is redone whole after the repair, and nets that the repair
 # leaves alone keep their wires
@@ -66,7 +70,21 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Only new and resized cells move: the first ECO legalized around every cell
+# and its router stopped at 62 violations on M1 and M2 next to moved cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed_before $name] ne "[[$inst getMaster] getName]@[join [$inst getLocation] ,]"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::report "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # new, moved and reconnected nets lose their wires and are routed again

@@ -39,6 +39,9 @@ export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/mlsd_tile/floorplan.tcl
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/mlsd_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/mlsd_tile/post_floorplan.tcl
 export PDN_TCL            = $(PROJECT_DIR)/flow/mlsd_tile/pdn.tcl
+# supply pins at the top's stack points, from the tile's feed points
+export POST_PDN_TCL       = $(PROJECT_DIR)/flow/mlsd_tile/post_pdn.tcl
+export TILE_POWER_SOURCES = $(PROJECT_DIR)/signoff/mlsd_tile.power.toml
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
