@@ -62,7 +62,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
    * - R10
      - The tile's IR run was fed along its whole M5 straps and the top's only at its via stacks, so the drop along the straps between stacks (about 0.9% with stacks 40 um apart) was in neither figure, and the sum could exceed 3%.
      - moderate
-     - The tile's run is fed at the points where the top's stacks land. The pitch of the top's M8 straps over the tiles is chosen from that result.
+     - The tile's run is fed at the points where the top's stacks land. The pitch of the top's M8 straps over the tiles is chosen from that result. The tile's supply pins are pads at those points (``flow/mlsd_tile/post_pdn.tcl``), so that the top's run draws the tile's current where the stacks land, and the two figures meet there: with the whole M5 straps as pins, the top's run drew each tile's current at the middle of every strap and counted the tile's strap drop to it (5.31% VDD, 6.63% VSS on the variant ``spine``).
      - Sign-off of the tile fed at the 169 VDD and 182 VSS stack points that ``scripts/tile_power_sources.tcl`` reads from the top's grid: 1.61% with M8 straps every 20 um, 0.46% at the 10 um pitch now used (run record "Tile at 58% and its feed points").
    * - R11
      - The die of 512 x 256 um did not add up from its parts. With 10 um between the rows and the spine, the spine would be 19 um high and 77% of its middle tracks would carry long buses.

@@ -610,9 +610,9 @@ The output budget is set by the matcher. The top's side of a ``dec_symbols`` pat
 Power
 -----
 
-The tile's grid has M1 and M2 rails and M5 straps (0.216 um, VDD and VSS in pairs every 5.4 um), and its supply pins are on the M5 straps. In the top's spine the rails are taken up the same way to M5 straps, which M8 straps (1.6 um, every 10 um) join to the M9 straps (1.6 um, every 20 um) that carry the block's supply pins. Over the tiles, M8 straps every 10 um stack down onto the tiles' M5 straps and are joined to M9. The connections to M8 and M9 use a cut pitch of 0.114 um, which the kit's via spacing needs.
+The tile's grid has M1 and M2 rails and M5 straps (0.216 um, VDD and VSS in pairs every 5.4 um). Its supply pins are pads of 0.4 um on the M5 straps at the points where the top's via stacks land (169 for VDD, 182 for VSS), not the whole straps. In the top's spine the rails are taken up the same way to M5 straps, which M8 straps (2 um, every 10 um) join to the M9 straps (2 um, every 10 um for each net) that carry the block's supply pins. Over the tiles, M8 straps (2 um, every 10 um) stack down onto the tiles' pads and are joined to M9. A stack from M5 to M8 has at most three rows of cuts, so that its M6 landing stays within the kit's 0.64 um (M6.W.2). The connections to M8 and M9 use a cut pitch of 0.114 um, which the kit's via spacing needs.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. Over a tile, VDD and VSS straps of M8 stand half a pitch apart and are placed symmetric about the tile's middle, so that the mirrored north row is fed at the same tile-local points as the south row. ``scripts/tile_power_sources.tcl`` reads those points from the top's grid into the tile's sign-off configuration. The chip feeds the top through a bump array over it, VDD and VSS bumps alternating in a checkerboard of 40 um with pads of 16 um, and ``scripts/top_power_sources.tcl`` writes the M9 points under the pads into the top's configuration.
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The same points are the tile's supply pins, where the top's analysis draws the tile's current, so the top's 2% counts the drop from the bumps to the stacks and the tile's 1% the drop from the stacks to its cells. Over a tile, VDD and VSS straps of M8 stand half a pitch apart and are placed symmetric about the tile's middle, so that the mirrored north row is fed at the same tile-local points as the south row. ``scripts/tile_power_sources.tcl`` reads those points from the top's grid into the tile's sign-off configuration, and ``flow/mlsd_tile/post_pdn.tcl`` makes the tile's supply pins from that configuration. The chip feeds the top through a bump array over it, VDD and VSS bumps alternating in a checkerboard of 40 um with pads of 16 um, each pad over two M9 straps of its net, and ``scripts/top_power_sources.tcl`` writes the M9 points under the pads into the top's configuration.
 
 .. list-table:: Tile power and IR drop (sign-off of ``mlsd_tile``)
    :header-rows: 1
