@@ -1,5 +1,8 @@
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
+# The top is signed off after the scripted ECO on its routed database (make top-eco),
+# which is the variant's name with _eco.
 TOP_SIGNOFF_VARIANT ?= base
+TOP_SIGNOFF_RESULTS := $(TOP_SIGNOFF_VARIANT)_eco
 HANDOFF := build/handoff
 
 .PHONY: signoff signoff-tile signoff-top checks checks-bad handoff
@@ -10,12 +13,12 @@ signoff-tile: tile-final tile-views
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/mlsd_tile
 
 signoff-top: tile-views
-	$(MAKE) --no-print-directory top-final TOP_VARIANT=$(TOP_SIGNOFF_VARIANT)
-	signoff run signoff/ascoli_mlsd.toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd
+	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT)
+	signoff run signoff/ascoli_mlsd.toml -D variant=$(TOP_SIGNOFF_RESULTS) -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd
 
 checks:
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-vt check-flat-timing check-clock-tree check-top-floorplan \
-		check-trellis-stages check-tile-power-sources check-top-power-sources check-top-ir CHECK_TOP_RESULTS=$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_VARIANT)
+		check-trellis-stages check-tile-power-sources check-top-power-sources check-top-ir CHECK_TOP_RESULTS=$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)
 
 checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
@@ -28,7 +31,7 @@ handoff:
 	cp $(TILE_VIEWS)/mlsd_tile.lef $(TILE_VIEWS)/mlsd_tile_slow.lib $(TILE_VIEWS)/mlsd_tile_typical.lib \
 		$(TILE_VIEWS)/mlsd_tile_fast.lib $(HANDOFF)/mlsd_tile/
 	cp constraints/mlsd_tile_*.sdc $(HANDOFF)/mlsd_tile/
-	cp $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_VARIANT)/6_final.gds \
-		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_VARIANT)/6_final.v \
-		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_VARIANT)/6_final.spef $(HANDOFF)/ascoli_mlsd/
+	cp $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.gds \
+		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.v \
+		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.spef $(HANDOFF)/ascoli_mlsd/
 	cp constraints/ascoli_mlsd_*.sdc $(HANDOFF)/ascoli_mlsd/

@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR := build/checks
 CHECK_THREADS := 4
 CHECK_TILE_RESULTS ?= build/mlsd_tile/results/asap7/mlsd_tile/base
-CHECK_TOP_RESULTS ?= build/ascoli_mlsd/results/asap7/ascoli_mlsd/base
+CHECK_TOP_RESULTS ?= build/ascoli_mlsd/results/asap7/ascoli_mlsd/base_eco
 CHECK_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MODEL_LIBRARIES = $(foreach file,$(wildcard $(CHECK_MODELS)/asap7sc7p5t_*_RVT_*.v) $(CHECK_MODELS)/empty.v,-l $(file))
 

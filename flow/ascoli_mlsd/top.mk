@@ -23,10 +23,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(TOP_SETTINGS)
 
 # content stamps
-# Synthesis and the floorplan read the tile's views for its pins and outline,
-# so they hash its LEF without obstructions. Placement, which times the tile's
-# paths, and the clock tree, which balances against its internal clock path,
-# hash its Liberty.
+# Synthesis reads the tile's views for its pins and outline, so it hashes its
+# LEF without obstructions. The floorplan loads the whole LEF into the
+# database, obstructions included, so it hashes that: the third pass was
+# floorplanned on the abstract of the tile's floorplan stage, and sign-off's
+# macros check found its obstructions differ from the routed tile's.
+# Placement, which times the tile's paths, and the clock tree, which balances
+# against its internal clock path, hash its Liberty.
 # A stage reruns when the hash of its inputs, the stage before it included,
 # differs from the hash recorded when it last passed.
 define top_staged
@@ -58,7 +61,7 @@ top-synth:
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys)
 
 top-floorplan: top-synth
-	$(call top_staged,floorplan,$(TOP_STAMPS)/synth $(TOP_TILE_LEF) $(TOP_FLOORPLAN),$(TOP_DONT_USE_LAYOUT),\
+	$(call top_staged,floorplan,$(TOP_STAMPS)/synth $(TOP_TILE_VIEWS)/mlsd_tile.lef $(TOP_FLOORPLAN),$(TOP_DONT_USE_LAYOUT),\
 		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-1_synth do-floorplan)
 
 top-global-place: top-floorplan

@@ -66,7 +66,13 @@ foreach inst [$block getInsts] {
 # leaves alone keep their wires
 remove_fillers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Setup is repaired by the moves in ECO_SETUP_SEQUENCE (vt_swap alone keeps
+# every cell's footprint, so that no net is routed again for setup).
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
