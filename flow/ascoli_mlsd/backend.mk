@@ -45,10 +45,11 @@ top-final: top-route
 TOP_ECO_VARIANT := $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-# The repair works from placement estimates, which read 35 ps of setup and
-# 7.5 ps of hold (FF) better than sign-off's extraction on the third pass's
-# worst paths, so the margins cover that; setup is repaired by Vt swaps alone.
-TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=0 ECO_SETUP_SEQUENCE=vt_swap
+# Setup is repaired on the flow's extraction by Vt swaps alone, on every path
+# within 10 ps; hold by buffers on placement estimates, which read 7.5 ps of
+# hold better at FF than sign-off's extraction on the third pass's worst path,
+# so its margin is 15 ps.
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=0 ECO_SETUP_SEQUENCE=vt_extracted
 TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
 
 top-eco: top-final

@@ -9,9 +9,6 @@ foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS
 read_def $::env(RESULTS_DIR)/5_route.def
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -54,6 +51,34 @@ proc signal_nets {block} {
 }
 
 report_eco_slack "before, extracted"
+
+# Setup on the extraction: each cell of a path short of ECO_SETUP_MARGIN at
+# the slow corner goes from RVT to LVT. A Vt swap keeps the cell's footprint
+# and pins, so the wires and the extraction stay valid.
+# (The resizer's own Vt swap crashed here, in the global router's callback,
+# with no global route loaded.)
+proc eco_vt_swap {margin_ps max_paths} {
+  set swapped 0
+  set db [ord::get_db]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $max_paths \
+      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || ![regexp {^(.*)_ASAP7_75t_R$} [$cell name] -> base]} continue
+      set master [$db findMaster ${base}_ASAP7_75t_L]
+      if {$master eq "NULL"} continue
+      [sta::sta_to_db_inst $inst] swapMaster $master
+      incr swapped
+    }
+  }
+  utl::report "eco: $swapped cells swapped from RVT to LVT on paths under $margin_ps ps"
+}
+if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
+  eco_vt_swap $::env(ECO_SETUP_MARGIN) 500
+  report_eco_slack "after the Vt swaps, extracted"
+}
+
 estimate_parasitics -placement
 report_eco_slack "before, estimated"
 set before [signal_nets $block]
@@ -66,13 +91,9 @@ foreach inst [$block getInsts] {
 # leaves alone keep their wires
 remove_fillers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-# Setup is repaired by the moves in ECO_SETUP_SEQUENCE (vt_swap alone keeps
-# every cell's footprint, so that no net is routed again for setup).
-set setup_moves {}
-if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
-  set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+if {$::env(ECO_SETUP_SEQUENCE) ne "vt_extracted"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -104,6 +125,9 @@ dict for {name pins} [signal_nets $block] {
   incr touched
 }
 utl::report "eco: $touched nets to route again"
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_iterations 30 -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
