@@ -3,7 +3,7 @@ TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_fi
 
 TOP_BACKEND_SETTINGS := \
 	CTS_BUF_LIST='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
-	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 CAP_MARGIN=20 \
+	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=20 SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 CAP_MARGIN=20 \
 	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc \
 	POST_CTS_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_cts.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_global_route.tcl \
@@ -45,11 +45,16 @@ top-final: top-route
 TOP_ECO_VARIANT := $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-# Setup is repaired on the flow's extraction by Vt swaps alone, on every path
-# within 10 ps; hold by buffers on placement estimates, which read 7.5 ps of
-# hold better at FF than sign-off's extraction on the third pass's worst path,
-# so its margin is 15 ps.
-TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=0 ECO_SETUP_SEQUENCE=vt_extracted
+# Timing is repaired on the flow's extraction by Vt swaps alone, which keep
+# every wire, so nothing is routed again (ECO_BUFFERS=0): the third pass's ECO
+# added 306 hold buffers, and its router stuck at 94 violations and ran out of
+# memory. Setup: paths within 25 ps go one flavor faster, since flat timing
+# read the top's paths into the tiles 12 ps worse than the top's own view
+# (-12.6 against -0.6 ps); a cell stays if its hold slack at FF is under 10 ps.
+# Hold: paths within 10 ps at FF go one flavor slower (flat timing read a
+# tile's scan input 4.6 ps worse), where the cell keeps 35 ps of setup.
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
+	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SETUP_SEQUENCE=vt_extracted
 TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
 
 top-eco: top-final

@@ -71,5 +71,8 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/ascoli_mlsd/post_cts.tcl
 export TOP_SDC                = $(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc
-export HOLD_SLACK_MARGIN      = 10
+# The third pass repaired hold to 10 ps at global route, reached 6.5, and
+# signed off at -1.0 ps (FF); flat timing read a tile's scan input 4.6 ps
+# worse than the top's view of it (runs: Top third pass), so 20 ps.
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 40

@@ -12,22 +12,29 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# placement estimates
-# With an extraction read (read_spef), the resizer follows global routes for
-# the nets it changes, which do not exist here, and crashes in
-# grt::GRouteDbCbk, so the repair works from estimates with its margins, and
-# the extraction is only reported.
+# The Vt swaps below work on the flow's extraction. With an extraction read,
+# the resizer follows global routes for the nets it changes, which do not
+# exist here, and crashes in grt::GRouteDbCbk, so its buffering (ECO_BUFFERS=1)
+# works from placement estimates with its margins.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set block [ord::get_db_block]
 
+# worst slacks from path searches: after get_property slack queries and Vt
+# swaps, worst_slack_scene read -797 ps where the worst path had -1.5 ps
+proc worst_path_slack {scene min_max} {
+  set path_end [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    utl::error FLW 931 "eco: no constrained path at $scene $min_max"
+  }
+  return [sta::time_sta_ui [$path_end slack]]
+}
 proc report_eco_slack {stage} {
   foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    utl::report [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    utl::report [format "eco %s %s: setup wns %.1f, hold wns %.1f" $stage $corner \
+      [worst_path_slack $corner max] [worst_path_slack $corner min]]
   }
 }
 
@@ -52,31 +59,109 @@ proc signal_nets {block} {
 
 report_eco_slack "before, extracted"
 
-# Setup on the extraction: each cell of a path short of ECO_SETUP_MARGIN at
-# the slow corner goes from RVT to LVT. A Vt swap keeps the cell's footprint
-# and pins, so the wires and the extraction stay valid.
+# Timing by Vt swaps on the extraction. A swap keeps the cell's footprint and
+# pins, so the wires and the extraction stay valid and nothing is routed again.
 # (The resizer's own Vt swap crashed here, in the global router's callback,
 # with no global route loaded.)
-proc eco_vt_swap {margin_ps max_paths} {
-  set swapped 0
-  set db [ord::get_db]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $max_paths \
-      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      set cell [$inst liberty_cell]
-      if {$cell eq "NULL" || ![regexp {^(.*)_ASAP7_75t_R$} [$cell name] -> base]} continue
-      set master [$db findMaster ${base}_ASAP7_75t_L]
-      if {$master eq "NULL"} continue
-      [sta::sta_to_db_inst $inst] swapMaster $master
-      incr swapped
+# Setup: each cell of a path short of ECO_SETUP_MARGIN at the slow corner goes
+# one flavor faster (RVT to LVT; LVT to SLVT with ECO_VT_SLVT=1), unless its
+# worst hold slack (over both corners) is under ECO_VT_HOLD_GUARD.
+# Hold: each cell of a path short of ECO_HOLD_MARGIN at the fast corner goes
+# one flavor slower (SLVT to LVT, LVT to RVT), unless its worst setup slack
+# is under ECO_SETUP_MARGIN plus ECO_VT_SETUP_GUARD.
+proc vt_split {cell_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $cell_name -> base flavor]} {
+    return [list $base $flavor]
+  }
+  return {}
+}
+# a cell's worst slack through its outputs, over both corners, in ps
+proc inst_worst_slack {inst min_max} {
+  set worst 1e30
+  set iter [$inst pin_iterator]
+  while {[$iter has_next]} {
+    set pin [$iter next]
+    if {![$pin is_driver]} continue
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
   }
-  utl::report "eco: $swapped cells swapped from RVT to LVT on paths under $margin_ps ps"
+  $iter finish
+  return $worst
+}
+proc eco_vt_pass {check margin_ps max_paths guard_ps} {
+  set db [ord::get_db]
+  if {$check eq "setup"} {
+    set path_delay max; set scene slow; set other min
+    set next [dict create R L]
+    if {[info exists ::env(ECO_VT_SLVT)] && $::env(ECO_VT_SLVT)} {
+      dict set next L SL
+    }
+  } else {
+    set path_delay min; set scene fast; set other max
+    set next [dict create SL L L R]
+  }
+  # the paths' cells first: a later search frees these path ends
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count $max_paths \
+      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+    # the pins run from the endpoint back through the clock network: stop at
+    # the data path's start, so that no clock cell is swapped
+    set start [[[$path_end path] start_path] pin]
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && ![$pin is_top_level_port]} {
+        set name [get_full_name $inst]
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name $inst
+        }
+      }
+      if {$pin eq $start} break
+    }
+  }
+  set swapped 0
+  dict for {name inst} $candidates {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} continue
+    set split [vt_split [$cell name]]
+    if {$split eq {}} continue
+    lassign $split base flavor
+    # a clock gate ends its enable's path, but it drives a branch of the tree
+    if {[string match ICG* $base]} continue
+    if {![dict exists $next $flavor]} continue
+    set master [$db findMaster ${base}_ASAP7_75t_[dict get $next $flavor]]
+    if {$master eq "NULL"} continue
+    # a cell whose own worst path has met the margin by earlier swaps stays
+    if {[inst_worst_slack $inst $path_delay] >= $margin_ps} continue
+    if {[inst_worst_slack $inst $other] < $guard_ps} continue
+    [sta::sta_to_db_inst $inst] swapMaster $master
+    incr swapped
+  }
+  return $swapped
+}
+proc eco_vt_swap {check margin_ps guard_ps} {
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set count [eco_vt_pass $check $margin_ps 500 $guard_ps]
+    utl::report "eco: $check round $round, $count cells swapped on paths under $margin_ps ps"
+    incr total $count
+    if {$count == 0} break
+  }
+  utl::report "eco: $check, $total cells swapped in all"
+  report_eco_slack "after the $check Vt swaps, extracted"
 }
 if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
-  eco_vt_swap $::env(ECO_SETUP_MARGIN) 500
-  report_eco_slack "after the Vt swaps, extracted"
+  eco_vt_swap setup $::env(ECO_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
+  eco_vt_swap hold $::env(ECO_HOLD_MARGIN) [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_VT_SETUP_GUARD)}]
+}
+
+# Without buffers (ECO_BUFFERS=0) the swaps are the whole ECO: no cell moves
+# and no net is routed again.
+if {[info exists ::env(ECO_BUFFERS)] && !$::env(ECO_BUFFERS)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  exit
 }
 
 estimate_parasitics -placement
