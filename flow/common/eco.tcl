@@ -1,13 +1,24 @@
-# timing repair on the routed design, read from DEF, with its own extraction for each corner
+# timing repair on the routed design, with the flow's extraction for each corner
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
-  read_lef $lef
+set eco_buffers [expr {![info exists ::env(ECO_BUFFERS)] || $::env(ECO_BUFFERS)}]
+if {$eco_buffers} {
+  # the resizer needs the design read from DEF (eco_def.tcl), since from the
+  # .odb the global router's callbacks crash on its first change; DEF carries
+  # no global connection rules, so every supply pin is checked at the end
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
+    read_lef $lef
+  }
+  read_def $::env(RESULTS_DIR)/5_route.def
+  read_sdc $::env(RESULTS_DIR)/5_route.sdc
+} else {
+  # Vt swaps alone (odb swapMaster) run on the routed database itself: read
+  # back from DEF, it had lost its global connection rules, and 259,782 of
+  # 323,532 supply pins stayed on no net to the final GDS
+  load_design 5_route.odb 5_route.sdc
 }
-read_def $::env(RESULTS_DIR)/5_route.def
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -158,7 +169,26 @@ if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
 
 # Without buffers (ECO_BUFFERS=0) the swaps are the whole ECO: no cell moves
 # and no net is routed again.
-if {[info exists ::env(ECO_BUFFERS)] && !$::env(ECO_BUFFERS)} {
+# every cell's supply pins on a net
+proc check_supply_pins {block} {
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 932 "eco: $open supply pins are on no net"
+  }
+  utl::report "eco: every supply pin is on a net"
+}
+if {!$eco_buffers} {
+  # the routed database leaves fill and some cells to the final stage's
+  # global_connect, whose rules the database carries
+  global_connect
+  check_supply_pins $block
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -219,5 +249,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+check_supply_pins $block
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
