@@ -130,5 +130,5 @@ Open
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
 - The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is to become a goal of the block at RTL freeze.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- The tile signs off (27 checks). The top is routed and has had a full sign-off run, which fails on setup (-25.6 ps), hold (-19.8 ps), slew (44 pins), IR drop at the tiles' nodes and DRC rule M6.W.2. Its scan chains shift clean, and the flat clock tree meets its limits (495.7 ps, 70.4 ps).
+- The tile signs off (27 checks). The top (run record "Top fourth pass") is routed and signed off in full on variant ``base_eco2``: timing in the top's own view is met (setup +25.3 ps, hold +9.8 ps at FF) and IR drop is 1.43% (VDD) and 1.08% (VSS), but it fails on slew at two pins (0.330 ns against 0.32), one clock pin's slew at TT (71.9 ps against 60) and one M3 corner spacing. Flat timing across the hierarchy misses setup by 28.5 ps on the spine's paths into the far tiles' sample inputs, which the tile's Liberty view, with slew-independent input constraints, does not show.
 - The top's mutation score is 30 of 30 and 19 of 20 in control. The tile's is 29 of 30.

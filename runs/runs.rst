@@ -280,5 +280,45 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 62
      - 
      - 
+   * - Top ``base``, third pass, sign-off (flow d6e3547)
+     - top
+     - GDS
+     - -0.6
+     - 
+     - -1.0 (fast)
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - Top ``base``, fourth pass (flow 73b7f32), 12 threads
+     - top
+     - global route, after repair
+     - +40.1
+     - 0
+     - +17.4 (fast)
+     - 0
+     - 
+     - 
+     - 
+   * - Top ``base``, fourth pass
+     - top
+     - final report, flow's extraction
+     - +14.6
+     - 0
+     - +4.3 (fast)
+     - 
+     - 0 (router, six iterations)
+     - 
+     - 
+   * - Top ``base_eco2``, Vt-swap ECO, sign-off (SIGNOFF FAIL: electrical, clocks, routing)
+     - top
+     - GDS
+     - +25.3
+     - 0
+     - +9.8 (fast)
+     - 
+     - 1 Corner_Spacing M3 (sign-off's routing check)
+     - 
+     - 
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize`` and ``top_second_pass``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass`` and ``top_fourth_pass``.
