@@ -1,8 +1,16 @@
 TOP_BACKEND_CORES ?= 10
 TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_final.gds
 
+# The tree builder grouped the 16 tiles' clock pins four to a leaf buffer, up
+# to 127 um from each, and flat timing read 143 to 230 ps of clock slew at the
+# tiles' clock gates at SS (49 ps with the tile's sign-off driver): each tile
+# gets a leaf buffer of its own. CTS_ARGS replaces the flow's arguments, so the
+# stock ones stand in it too.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -macro_clustering_size 1
 TOP_BACKEND_SETTINGS := \
 	CTS_BUF_LIST='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
+	CTS_ARGS='$(TOP_CTS_ARGS)' \
 	SKIP_CTS_REPAIR_TIMING=1 HOLD_SLACK_MARGIN=20 SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 CAP_MARGIN=20 \
 	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/ascoli_mlsd_flow.sdc \
 	POST_CTS_TCL=$(PROJECT_DIR)/flow/ascoli_mlsd/backend_post_cts.tcl \

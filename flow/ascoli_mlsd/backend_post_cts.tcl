@@ -7,8 +7,11 @@ estimate_parasitics -placement
 report_corner_slack "cts before repair"
 report_tree
 
-# the AXI tree's root delay, matched to the core tree
 source $::env(PROJECT_DIR)/flow/ascoli_mlsd/clock_balance.tcl
+# registers far from their leaf buffer, before any timing is judged
+reattach_far_sinks 55
+
+# the AXI tree's root delay, matched to the core tree
 balance_axi_root BUFx2_ASAP7_75t_SL
 # the AXI ports' budgets follow the AXI flops' new mean arrival
 read_sdc $::env(TOP_FLOW_SDC)

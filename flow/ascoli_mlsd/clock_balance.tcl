@@ -63,3 +63,71 @@ proc balance_axi_root {buffer_cell {tolerance 10.0} {limit 40}} {
     utl::warn FLW 952 [format "the AXI tree is still %.1f ps early after %d buffers" [expr {$core - $axi}] $count]
   }
 }
+
+# A register far from its leaf buffer joins the nearest leaf buffer of the
+# same tree. The fourth pass's tree gave clkbuf_leaf_129_clk_regs five
+# registers over 90 um, and sign-off read 71.9 ps of clock slew at TT on the
+# farthest (at most 60 ps, specification "Clock trees"); every other leaf
+# reached its registers within 59 um. All leaf buffers of a tree stand at the
+# same depth, so the move keeps the register's latency within a few ps.
+proc leaf_buffers {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+      dict lappend leaves $root $inst
+    }
+  }
+  return $leaves
+}
+proc pin_distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {(abs($x - $cx) + abs($y - $cy)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+proc reattach_far_sinks {max_um} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {root leaves} [leaf_buffers $block] {
+    foreach leaf $leaves {
+      set net [[$leaf findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $leaf || ![$iterm isInputSignal]} continue
+        # registers only: a buffer or gate below a leaf, and a tile, whose
+        # leaf buffers the tree builder places by the tile's own latency, stay
+        set master [$sink getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        set distance [pin_distance $iterm $leaf]
+        if {$distance <= $max_um} continue
+        set best ""
+        set best_distance $distance
+        foreach other $leaves {
+          if {$other eq $leaf} continue
+          set other_distance [pin_distance $iterm $other]
+          if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq ""} {
+          utl::warn FLW 953 [format "%s is %.1f um from %s and no leaf of %s is nearer" \
+            [$sink getName] $distance [$leaf getName] $root]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        utl::info FLW 954 [format "%s moved from %s (%.1f um) to %s (%.1f um)" \
+          [$sink getName] [$leaf getName] $distance [$best getName] $best_distance]
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 955 "$moved registers moved to a nearer leaf buffer (over $max_um um from their own)"
+  return $moved
+}
