@@ -59,10 +59,13 @@ TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 # memory. Setup: paths within 25 ps go one flavor faster, since flat timing
 # read the top's paths into the tiles 12 ps worse than the top's own view
 # (-12.6 against -0.6 ps); a cell stays if its hold slack at FF is under 10 ps.
-# Hold: paths within 10 ps at FF go one flavor slower (flat timing read a
-# tile's scan input 4.6 ps worse), where the cell keeps 35 ps of setup.
-TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
-	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SETUP_SEQUENCE=vt_extracted
+# Hold: paths within 15 ps at FF go one flavor slower, where the cell keeps
+# 35 ps of setup: the fourth pass repaired to 10 ps and flat timing read a
+# tile's scan input 10 ps worse than the top's view (-0.2 against +9.8 ps).
+# Slew: the driver of a pin within 5% of its limit at SS goes one flavor
+# faster first (the fourth pass signed off two pins at 330 and 324 ps, limit 320).
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
+	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SLEW_SWAP_MARGIN=5 ECO_SETUP_SEQUENCE=vt_extracted
 TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
 
 top-eco: top-final

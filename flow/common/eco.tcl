@@ -143,6 +143,8 @@ proc eco_vt_pass {check margin_ps max_paths guard_ps} {
     if {![dict exists $next $flavor]} continue
     set master [$db findMaster ${base}_ASAP7_75t_[dict get $next $flavor]]
     if {$master eq "NULL"} continue
+    # a driver made faster for its slew stays so
+    if {$check eq "hold" && [dict exists $::eco_slew_all [get_full_name $inst]]} continue
     # a cell whose own worst path has met the margin by earlier swaps stays
     if {[inst_worst_slack $inst $path_delay] >= $margin_ps} continue
     if {[inst_worst_slack $inst $other] < $guard_ps} continue
@@ -162,7 +164,98 @@ proc eco_vt_swap {check margin_ps guard_ps} {
   utl::report "eco: $check, $total cells swapped in all"
   report_eco_slack "after the $check Vt swaps, extracted"
 }
+# Slew: the driver of each pin over its limit at the slow corner goes one
+# flavor faster, unless its worst hold slack is under ECO_VT_HOLD_GUARD; the
+# limit is each pin's own, scaled by 1 - ECO_SLEW_SWAP_MARGIN/100. The fourth
+# pass signed off with two pins at 330 and 324 ps against 320, at the end of
+# long wires that global route had estimated under 256 ps. The hold pass then
+# leaves these drivers.
+set ::eco_slew_drivers {}
+set ::eco_slew_all {}
+# pins whose slew at the slow corner is over (1 - margin/100) of their limit,
+# from the worst 2000
+proc slew_violators {margin_percent} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_count 2000 -scenes slow -no_line_splits
+  }
+  set pins {}
+  set read 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit slew]} {
+      incr read
+      if {$slew > $limit * (1.0 - $margin_percent / 100.0)} {
+        lappend pins $name
+      }
+    }
+  }
+  if {$read == 0} {
+    utl::error FLW 935 "eco: no pin read from report_check_types -max_slew"
+  }
+  return $pins
+}
+proc eco_slew_pass {margin_percent guard_ps} {
+  set db [ord::get_db]
+  set next [dict create R L L SL]
+  set swapped 0
+  set left 0
+  foreach name [slew_violators $margin_percent] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # a top-level port: its driver is outside
+      incr left
+      continue
+    }
+    set driver ""
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      incr left
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set full [get_full_name $inst]
+    set split [vt_split [get_property $inst ref_name]]
+    if {$split eq {} || [dict exists $::eco_slew_drivers $full]} {
+      incr left
+      continue
+    }
+    lassign $split base flavor
+    if {[string match ICG* $base] || ![dict exists $next $flavor]} {
+      incr left
+      continue
+    }
+    set master [$db findMaster ${base}_ASAP7_75t_[dict get $next $flavor]]
+    if {$master eq "NULL" || [inst_worst_slack $inst min] < $guard_ps} {
+      incr left
+      continue
+    }
+    [sta::sta_to_db_inst $inst] swapMaster $master
+    dict set ::eco_slew_drivers $full 1
+    dict set ::eco_slew_all $full 1
+    incr swapped
+  }
+  utl::report "eco: slew, $swapped drivers swapped, $left pins over their limit left to other rounds or none"
+  return $swapped
+}
+proc eco_slew_swap {margin_percent guard_ps} {
+  set total 0
+  for {set round 1} {$round <= 2} {incr round} {
+    # a driver swapped in round 1 may go one flavor further in round 2
+    set ::eco_slew_drivers {}
+    set count [eco_slew_pass $margin_percent $guard_ps]
+    incr total $count
+    if {$count == 0} break
+  }
+  set over [llength [slew_violators 0]]
+  utl::report "eco: slew, $total swaps in all; $over pins over the Liberty limits after them"
+}
 if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
+  if {[info exists ::env(ECO_SLEW_SWAP_MARGIN)]} {
+    eco_slew_swap $::env(ECO_SLEW_SWAP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
+  }
   eco_vt_swap setup $::env(ECO_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   eco_vt_swap hold $::env(ECO_HOLD_MARGIN) [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_VT_SETUP_GUARD)}]
 }
