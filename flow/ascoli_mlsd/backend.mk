@@ -3,11 +3,13 @@ TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_fi
 
 # The tree builder grouped the 16 tiles' clock pins four to a leaf buffer, up
 # to 127 um from each, and flat timing read 143 to 230 ps of clock slew at the
-# tiles' clock gates at SS (49 ps with the tile's sign-off driver): each tile
-# gets a leaf buffer of its own. CTS_ARGS replaces the flow's arguments, so the
-# stock ones stand in it too.
+# tiles' clock gates at SS (49 ps with the tile's sign-off driver); on this
+# pass's placement the estimate at the tiles' clock pins was 177 to 260 ps.
+# Two tiles to a leaf brought it to 70 ps. One to a leaf stops the tree builder
+# (no cluster found, then a crash), and a diameter of 20 um left six clusters.
+# CTS_ARGS replaces the flow's arguments, so the stock ones stand in it too.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -macro_clustering_size 1
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -macro_clustering_size 2
 TOP_BACKEND_SETTINGS := \
 	CTS_BUF_LIST='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' \
 	CTS_ARGS='$(TOP_CTS_ARGS)' \
