@@ -3,7 +3,7 @@ Ascoli-MLSD design review
 
 The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis.
 
-The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. R8 is still open at the top, where sign-off's hold check fails in both modes on the stream inputs (run record "Top second pass"). R11 is measured on the routed top, where M4 at the middle of the spine (55%) is above the 40% aim.
+The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. R11 is measured on the routed top, where M4 at the middle of the spine (55%) is above the 40% aim.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - ``shift`` holds ``scan_en`` at 1, which drives each tile clock gate's test enable. The flow's timer passes no edge through such a gate, and the tile's shift paths got no hold repair, which failed the fast corner at sign-off.
      - moderate
      - The flow's constraints leave ``scan_en`` free. Sign-off's modes hold it by case analysis.
-     - Sign-off of the tile: hold in ``shift`` +9.0 ps at the fast corner. At the top (variant ``spine``) ``shift`` fails hold with the same worst path as ``func``, a stream input at -19.8 ps (39 endpoints at the fast corner). Open until the top signs off.
+     - Sign-off of the tile: hold in ``shift`` +9.0 ps at the fast corner. At the top, sign-off of variant ``base_eco`` (run record "Top fifth pass"): hold in ``shift`` +12.2 ps at the fast corner, SIGNOFF PASS. Flat timing's ``shift`` at the slow corner, which leaves ``scan_en`` free, misses hold by 17.2 ps on ``scan_en`` into three AXI scan enables (``signoff/pending``).
    * - R9
      - The tile was sized for 3,700 flops and 10% growth. The pipeline needed over 4,000 flops at the planned overlap, and the kit shows 8 to 24% growth. An outline of 54 x 106 um would then reach 67% utilization.
      - moderate

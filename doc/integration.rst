@@ -128,7 +128,8 @@ Open
 ----
 
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
-- The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is to become a goal of the block at RTL freeze.
+- The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is to join the block's limits now that RTL freeze is declared.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- The tile signs off (27 checks). The top (run record "Top fourth pass") is routed and signed off in full on variant ``base_eco2``: timing in the top's own view is met (setup +25.3 ps, hold +9.8 ps at FF) and IR drop is 1.43% (VDD) and 1.08% (VSS), but it fails on slew at two pins (0.330 ns against 0.32), one clock pin's slew at TT (71.9 ps against 60) and one M3 corner spacing. Flat timing across the hierarchy misses setup by 28.5 ps on the spine's paths into the far tiles' sample inputs, which the tile's Liberty view, with slew-independent input constraints, does not show.
+- Both levels sign off: the tile (27 checks) and the top (run record "Top fifth pass", variant ``base_eco``, 29 checks; setup +25.7 ps, hold +12.2 ps at FF, IR drop 1.10% VDD and 1.07% VSS). RTL freeze is declared on commit 04ba166. Flat timing across the hierarchy passes in ``func`` at both corners and in ``shift`` at the fast corner; in ``shift`` at the slow corner, ``scan_en`` reaches three AXI registers' scan enables 17.2 ps too early for hold, a path that sign-off, holding ``scan_en`` in both modes, does not time.
+- The tile's Liberty views hold every signal input to a 150 ps transition, which the top must meet. The slow view is written at that transition and the typical and fast views with a ``BUFx4`` driver, so each view's scalar input constraints are safe for the check it sets (setup at SS, hold at TT and FF); the slow view's hold constraints are not, and flat timing checks them.
 - The top's mutation score is 30 of 30 and 19 of 20 in control. The tile's is 29 of 30.

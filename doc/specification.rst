@@ -3,6 +3,8 @@ Ascoli-MLSD specification
 
 Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger of one acquisition channel of a 200G-per-lane oscilloscope trigger ASIC, and the chip carries four of them. It decodes 96 symbols in each cycle of a 1.107 GHz clock (106.25 GBd), tests a masked pattern of up to 32 symbols at each symbol position, and raises a trigger flag with the position of the match. The block is built in ASAP7 and signed off at SS, 0.63 V and 100 C. Each tile has 42,851 placed cells, the top has about 22,400 cells of its own after synthesis, and there are no macros.
 
+RTL freeze: the RTL is frozen as of commit 04ba166, with which both levels signed off (the tile's sign-off recorded at commit cef1c32, the top's in run record "Top fifth pass"). An RTL change from here needs a reason from a report, a review or a failing test, named in its commit. The outline at freeze is a tile of 73.008 x 136.62 um at 58% utilization and a die of 664.032 x 332.016 um (220,469 um2) with channels of 9.984 um.
+
 Behaviour at the ports and registers, cycle by cycle, is specified in Ascoli-MLSD interface and is not repeated here. Measured figures below name the run that gave them, and its record is kept in runs/. Figures still marked as estimates have not been measured yet.
 
 Function
@@ -476,7 +478,7 @@ The top's flops and the AXI flops are balanced to the tile flops. At the budget 
      - ``make check-clock-tree``, tile alone
      - 20.1 ps (13.0 ps at the fast corner)
 
-The tree builder balances each clock alone. It clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds SLVT buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops reaches that of the top's core flops at the slow corner.
+The tree builder balances each clock alone. It puts the 16 tile clock pins on a tree of their own, two to a leaf buffer (``-macro_clustering_size 2``): with its own grouping of four to a leaf, up to 127 um from each pin, the tiles' clock gates saw 143 to 230 ps of clock slew at SS in flat timing, against 49 ps in the tile's own sign-off; with two, 62 to 85 ps (run record "Top fifth pass"). Its leaves pair neighbouring tiles of a row, not a column's two tiles as the trunk above describes. A register more than 55 um from its leaf buffer is moved to the nearest leaf of its tree. The tree builder clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds SLVT buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops reaches that of the top's core flops at the slow corner.
 
 .. list-table:: Clock trees of the routed top (variant ``spine``, slow corner)
    :header-rows: 1

@@ -320,5 +320,45 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 1 Corner_Spacing M3 (sign-off's routing check)
      - 
      - 
+   * - Top ``base``, fifth pass (flow 36ecff1, 45ae60d), 12 threads
+     - top
+     - clock tree, after repair
+     - +29.7
+     - 0
+     - +20.0 (fast)
+     - 
+     - 
+     - 
+     - 
+   * - Top ``base``, fifth pass
+     - top
+     - global route, after repair
+     - +39.4
+     - 0
+     - +16.5 (fast)
+     - 0
+     - 
+     - 
+     - 
+   * - Top ``base``, fifth pass
+     - top
+     - final report, flow's extraction
+     - -10.2
+     - -10.2
+     - -11.4 (flow constraints: ``scan_en`` free, stream inputs 30 ps tighter)
+     - 
+     - 0 (router, five iterations)
+     - 
+     - 
+   * - Top ``base_eco``, ECO 97ecb70, sign-off (SIGNOFF PASS, 29 checks)
+     - top
+     - GDS
+     - +25.7
+     - 0
+     - +12.2 (fast)
+     - 
+     - 0
+     - 35,945
+     - 4,649.6
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass`` and ``top_fourth_pass``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass`` and ``top_fifth_pass``.

@@ -4,19 +4,19 @@ ascoli_mlsd,bench_overlap,4
 ascoli_mlsd,bench_steady_from_ns,97
 ascoli_mlsd,bench_steady_to_ns,1023
 ascoli_mlsd,bench_symbols_per_cycle,96
-ascoli_mlsd,cell_area_um2,4463.49
+ascoli_mlsd,cell_area_um2,4649.61
 ascoli_mlsd,core_area_um2,214255
 ascoli_mlsd,die_area_um2,220469
 ascoli_mlsd,excepted_endpoints,0
 ascoli_mlsd,exceptions,2
-ascoli_mlsd,hold_slack_ns,0.009783
+ascoli_mlsd,hold_slack_ns,0.012245
 ascoli_mlsd,latency_beyond_overlap,14
 ascoli_mlsd,period_ns,0.9033
-ascoli_mlsd,power_mw,402.579
-ascoli_mlsd,setup_slack_ns,0.025324
+ascoli_mlsd,power_mw,403.302
+ascoli_mlsd,setup_slack_ns,0.025747
 ascoli_mlsd,synth_cells,26750
 ascoli_mlsd,timed_endpoints,20888
-ascoli_mlsd,wire_length_um,691330
+ascoli_mlsd,wire_length_um,695643
 mlsd_tile,cell_area_um2,5534.13
 mlsd_tile,core_area_um2,9526.22
 mlsd_tile,die_area_um2,9974.35

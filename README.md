@@ -4,14 +4,16 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 
 ![Top after placement: two rows of eight tiles and the spine](runs/images/ascoli_mlsd_placed.png)
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, 27 checks). The top (fourth pass, variant `base_eco2`, `runs/top_fourth_pass.rst`) is routed to GDS and its full `signoff` run meets timing in its own view (setup +25.3 ps, hold +9.8 ps at FF), IR drop (1.43% and 1.08%), grid, LVS and power, but fails on slew at two pins (0.330 ns against 0.32), one clock pin's slew at TT (71.9 ps against 60) and one M3 corner spacing. Flat timing across the hierarchy misses setup by 28.5 ps: the tile's Liberty view sets no slew limit on its inputs, and 573 ps edges reach the far tiles. Every open item stands in `signoff/pending`. RTL freeze is not declared.
+**Status: both levels sign off; RTL freeze declared.** The tile signs off (SIGNOFF PASS, 27 checks). The top (fifth pass, variant `base_eco`, `runs/top_fifth_pass.rst`) signs off in full (SIGNOFF PASS, 29 checks): setup +25.7 ps, hold +12.2 ps at FF, IR drop 1.10% and 1.07%, slew, clocks, routing, DRC and LVS. One own check fails: flat timing in shift mode misses hold by 17.2 ps at SS on `scan_en` into three AXI registers' scan enables, which sign-off, holding `scan_en` in both modes, does not time; it stands in `signoff/pending`.
+
+**RTL freeze** is declared on the RTL of commit 04ba166, the RTL that both levels signed off with (tile: commit cef1c32's run; top: this fifth pass). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline at freeze: tile 73.008 x 136.62 um at 58% (58.6% routed), die 664.032 x 332.016 um (220,469 um2), channels 9.984 um.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Clock, tile | 903.3 ps | setup +9.8 ps, hold +9.0 ps, every mode and corner | `signoff run signoff/mlsd_tile.toml`, SIGNOFF PASS, cef1c32 |
-| Clock, top | 903.3 ps | setup +25.3 ps, hold +9.8 ps at FF, in the top's view (tiles by their Liberty views) | `signoff run` on variant `base_eco2`, 763d3af |
+| Clock, top | 903.3 ps | setup +25.7 ps, hold +12.2 ps at FF, in the top's view (tiles by their Liberty views) | `signoff run` on variant `base_eco`, SIGNOFF PASS, 97ecb70 and 45ae60d |
 | Throughput | 96 symbols a cycle | 96 | bench `workload`, `signoff --only bench`, 0c05bb0 |
 | Sample to trigger | 27 + 2(OVERLAP - 6) = 23 cycles | 21 continuous, 22 after a gap | bench `workload` and `gaps`, 0c05bb0 |
 | OVERLAP | 4 to 8, nearest 22,000 tile cells | 4 (35,180 cells at first synthesis) | `runs/tile_synthesis_overlap.rst`, b62c914 |
@@ -19,14 +21,14 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Tile utilization | 58% | 58.6% | `make check-top-floorplan`, tile sign-off, cef1c32 |
 | Channels between tiles | at most 10 um | 9.984 um | `make check-top-floorplan` on variant `spine` |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.7%, RVT 93.8% | `make check-vt`, cef1c32 |
-| Vt mix, top | same | SLVT 4.1%, LVT 17.8%, RVT 78.1% of the top's own 34,794 cells | `make check-vt` on variant `base_eco2`, 763d3af |
+| Vt mix, top | same | SLVT 4.2%, LVT 20.2%, RVT 75.6% of the top's own 35,945 cells | `make check-vt` on variant `base_eco`, 45ae60d |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
-| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | 514.5 ps and 79.3 ps over all 51,637 flops (slow) | `make check-clock-tree-top` on variant `base_eco2`, 763d3af |
+| Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | 493.7 ps and 82.2 ps over all 51,637 flops (slow) | `make check-clock-tree-top` on variant `base_eco`, 45ae60d |
 | IR drop, tile | 1% | 0.46%, fed at the top's 169 VDD and 182 VSS stack points | tile sign-off, cef1c32 |
-| DRC, top | no rule beyond a stock block's | none beyond a stock block's (456 of 2,278 windows) | `signoff run` on variant `base_eco2`, 763d3af |
-| IR drop, top | 2% | 1.43% VDD, 1.08% VSS | `signoff run` on variant `base_eco2`, 763d3af |
-| Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `base_eco2`, 763d3af |
-| Flat timing | met in both modes and corners | func slow setup -28.5 ps (TNS -59.6 ps); hold -0.2 ps at fast (scan_in[7] to a tile scan input); shift slow PASS | `make check-flat-timing-top` on variant `base_eco2`, 763d3af |
+| DRC, top | no rule beyond a stock block's | none beyond a stock block's (456 of 2,278 windows) | `signoff run` on variant `base_eco`, 45ae60d |
+| IR drop, top | 2% | 1.10% VDD, 1.07% VSS | `signoff run` on variant `base_eco`, 45ae60d |
+| Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `base_eco`, 45ae60d |
+| Flat timing | met in both modes and corners | func: setup +9.8 ps, hold +9.0 ps (fast); shift fast PASS; **shift slow hold -17.2 ps** (`scan_en` to three AXI scan enables, not timed by sign-off) | `make check-flat-timing-top` on variant `base_eco`, 45ae60d |
 | Input 360 ps, output 450 ps, AXI 900 ps | locked | in the top's SDC, held by `signoff --early` | CI |
 
 ## Layout of the repository
