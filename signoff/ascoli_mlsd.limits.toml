@@ -77,3 +77,8 @@ min = 96
 figure = "latency_beyond_overlap"
 value = "bench_latency_cycles - 2 * bench_overlap"
 max = 15
+
+# outline from the tile at 58% utilization, fixed at RTL freeze: 664.032 x 332.016 um
+[[goal]]
+figure = "die_area_um2"
+max = 220470

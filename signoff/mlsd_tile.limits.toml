@@ -20,3 +20,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at 58% utilization, fixed at RTL freeze: 73.008 x 136.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 9975
