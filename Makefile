@@ -49,7 +49,7 @@ TILE_FLOORPLAN := flow/mlsd_tile/floorplan.tcl flow/mlsd_tile/pins.tcl flow/mlsd
 TILE_GLOBAL_PLACE := flow/mlsd_tile/post_global_place.tcl flow/common/scan_stitch.tcl
 TILE_PLACE := flow/mlsd_tile/post_detail_place.tcl flow/common/report_placed.tcl
 TILE_CTS := flow/mlsd_tile/post_cts.tcl
-TILE_VIEW_SCRIPTS := flow/mlsd_tile/views.tcl flow/mlsd_tile/views_sdc.tcl
+TILE_VIEW_SCRIPTS := flow/mlsd_tile/views.tcl flow/mlsd_tile/views_sdc.tcl flow/mlsd_tile/liberty_limits.tcl
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-views \
 	ci ci-tile-place check-floorplan check-floorplan-bad tile-clean

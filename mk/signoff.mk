@@ -5,12 +5,22 @@ TOP_SIGNOFF_VARIANT ?= base
 TOP_SIGNOFF_RESULTS := $(TOP_SIGNOFF_VARIANT)_eco
 HANDOFF := build/handoff
 
-.PHONY: signoff signoff-tile signoff-top checks checks-bad handoff
+SIGNOFF_TILE_CORES ?= $(SIGNOFF_CORES)
 
-signoff: signoff-tile signoff-top checks handoff
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-handoff checks checks-bad handoff
+
+# The tile's sign-off and the top's flow may run side by side (make -j2); the
+# checks and the hand-off wait for both levels.
+signoff: signoff-checks signoff-handoff
+
+signoff-checks: signoff-tile signoff-top
+	$(MAKE) --no-print-directory checks
+
+signoff-handoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory handoff
 
 signoff-tile: tile-final tile-views
-	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/mlsd_tile
+	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_TILE_CORES) --out build/signoff/mlsd_tile
 
 signoff-top: tile-views
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT)
@@ -22,7 +32,8 @@ checks:
 
 checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
-		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad
+		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad \
+		check-fresh-bad check-flow-guards-bad
 
 # hand-off views of both levels
 handoff:

@@ -13,14 +13,24 @@ CHECK_MODEL_LIBRARIES = $(foreach file,$(wildcard $(CHECK_MODELS)/asap7sc7p5t_*_
 CHECK_LIBS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/mlsd_tile/config.mk -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
-# sign-off's own parasitics of a level and corner when newer than its database, else the flow's
-CHECK_SPEF = $(shell spef=build/signoff/$(1)/parasitics/$(2).spef; \
-	if [ -f $$spef ] && [ $$spef -nt $(3)/6_final.odb ]; then echo $$spef; else echo $(3)/6_final.spef; fi)
+# sign-off's runs of the two levels, whose netlists and extraction the timing checks read
+CHECK_SIGNOFF_TILE ?= build/signoff/mlsd_tile
+CHECK_SIGNOFF_TOP ?= build/signoff/ascoli_mlsd
 
 # fails naming the first missing file
 define check_inputs
 	@for file in $(1); do \
 		if [ ! -f $$file ]; then echo "$(2): FAIL, $$file is missing"; exit 1; fi; \
+	done
+endef
+
+# fails naming the first file that is missing or not newer than the database $(2)
+# A sign-off run older than the level's final database read another layout.
+define check_fresh
+	@for file in $(1); do \
+		if [ ! -e $$file ]; then echo "$(3): FAIL, $$file is missing"; exit 1; fi; \
+		if [ ! -e $(2) ]; then echo "$(3): FAIL, $(2) is missing"; exit 1; fi; \
+		if [ ! $$file -nt $(2) ]; then echo "$(3): FAIL, $$file is older than $(2)"; exit 1; fi; \
 	done
 endef
 
@@ -155,10 +165,12 @@ define flat_sessions
 	exit $$status
 endef
 
-TILE_SPEFS = $(call CHECK_SPEF,mlsd_tile,SS,$(CHECK_TILE_RESULTS)) $(call CHECK_SPEF,mlsd_tile,FF,$(CHECK_TILE_RESULTS))
-TOP_SPEFS = $(call CHECK_SPEF,ascoli_mlsd,SS,$(CHECK_TOP_RESULTS)) $(call CHECK_SPEF,ascoli_mlsd,FF,$(CHECK_TOP_RESULTS))
-FLAT_TILE_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
-FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+TILE_SPEFS = $(CHECK_SIGNOFF_TILE)/parasitics/SS.spef $(CHECK_SIGNOFF_TILE)/parasitics/FF.spef
+TOP_SPEFS = $(CHECK_SIGNOFF_TOP)/parasitics/SS.spef $(CHECK_SIGNOFF_TOP)/parasitics/FF.spef
+FLAT_TILE_NETLIST ?= $(CHECK_SIGNOFF_TILE)/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_TOP)/layout/final.v
+FLAT_TILE_FRESH = $(call check_fresh,$(FLAT_TILE_NETLIST) $(TILE_SPEFS),$(CHECK_TILE_RESULTS)/6_final.odb,$(1) mlsd_tile)
+FLAT_TOP_FRESH = $(call check_fresh,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEFS),$(CHECK_TOP_RESULTS)/6_final.odb,$(1) ascoli_mlsd)
 FLAT_TOP_SPEFS ?= $(TOP_SPEFS)
 FLAT_EXTRA_SDC ?=
 FLAT_MODES ?= func shift
@@ -169,9 +181,12 @@ FLAT_MODES ?= func shift
 check-flat-timing: check-flat-timing-tile check-flat-timing-top
 
 check-flat-timing-tile:
+	$(call FLAT_TILE_FRESH,flat_timing)
 	$(call flat_sessions,mlsd_tile,$(FLAT_TILE_NETLIST),$(TILE_SPEFS),,$(FLAT_MODES),scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/mlsd_tile)
 
 check-flat-timing-top:
+	$(call FLAT_TILE_FRESH,flat_timing)
+	$(call FLAT_TOP_FRESH,flat_timing)
 	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),$(FLAT_MODES),\
 		scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/ascoli_mlsd)
 
@@ -192,9 +207,12 @@ check-flat-timing-bad:
 check-clock-tree: check-clock-tree-tile check-clock-tree-top
 
 check-clock-tree-tile:
+	$(call FLAT_TILE_FRESH,clock_tree)
 	$(call flat_sessions,mlsd_tile,$(FLAT_TILE_NETLIST),$(TILE_SPEFS),,func,scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/mlsd_tile)
 
 check-clock-tree-top:
+	$(call FLAT_TILE_FRESH,clock_tree)
+	$(call FLAT_TOP_FRESH,clock_tree)
 	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),func,\
 		scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/ascoli_mlsd)
 
@@ -312,12 +330,13 @@ check-top-power-sources:
 
 # the top's drop over its own cells, from sign-off's node voltages, without the
 # one node at each tile's centre where sign-off draws the whole tile's current
-TOP_IR_DIR ?= build/signoff/ascoli_mlsd/ir
+TOP_IR_DIR ?= $(CHECK_SIGNOFF_TOP)/ir
 TOP_IR_TILES := ^tile\\\[[0-9]+\\\]\.u_tile$$
 
-.PHONY: check-top-ir check-top-ir-bad
+.PHONY: check-top-ir check-top-ir-bad check-fresh-bad
 
 check-top-ir:
+	$(call check_fresh,$(TOP_IR_DIR),$(CHECK_TOP_RESULTS)/6_final.odb,top_ir_nodes)
 	tclsh scripts/top_ir_nodes.tcl $(TOP_IR_DIR) 0.7 2.0 '$(TOP_IR_TILES)'
 
 check-top-ir-bad:
@@ -336,3 +355,46 @@ check-tile-power-sources-bad:
 	grep '^FAIL' $(CHECK_DIR)/power_bad/check.log; \
 	grep -q '^FAIL tile_power_sources: VDD: M8 straps at tile-local y' $(CHECK_DIR)/power_bad/check.log && \
 	echo "tile_power_sources failed on tests/cases/tile_power_sources_moved.tcl, as it must"
+
+# a sign-off run older than the database it stands for
+check-fresh-bad:
+	@mkdir -p $(CHECK_DIR)/fresh_bad/signoff/parasitics $(CHECK_DIR)/fresh_bad/signoff/layout $(CHECK_DIR)/fresh_bad/results
+	@touch -d '2026-01-01' $(CHECK_DIR)/fresh_bad/signoff/parasitics/SS.spef $(CHECK_DIR)/fresh_bad/signoff/parasitics/FF.spef \
+		$(CHECK_DIR)/fresh_bad/signoff/layout/final.v
+	@touch $(CHECK_DIR)/fresh_bad/results/6_final.odb
+	@if $(CHECK_MAKE) check-flat-timing-tile CHECK_SIGNOFF_TILE=$(CHECK_DIR)/fresh_bad/signoff \
+		CHECK_TILE_RESULTS=$(CHECK_DIR)/fresh_bad/results CHECK_DIR=$(CHECK_DIR)/fresh_bad \
+		> $(CHECK_DIR)/fresh_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/fresh_bad/make.log; echo "flat timing read a sign-off run older than its database"; exit 1; fi; \
+	grep FAIL $(CHECK_DIR)/fresh_bad/make.log; \
+	grep -q 'flat_timing mlsd_tile: FAIL, .*/final.v is older than .*/6_final.odb' $(CHECK_DIR)/fresh_bad/make.log && \
+	echo "flat timing failed on a sign-off run older than its database, as it must"
+
+# the flow's parsers of a tile view and of a slew report, each on a text it reads
+# and on one it can't
+.PHONY: check-flow-guards-bad
+
+check-flow-guards-bad:
+	@mkdir -p $(CHECK_DIR)/flow_guards_bad
+	@status=0; for case in liberty:liberty_tile_pins.lib:'FLW-0934] 2 inputs' slew:slew_report.txt:'flow_guard: pins within 5% of their limit: {tile'; do \
+		guard=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; message=$${rest#*:}; \
+		log=$(CHECK_DIR)/flow_guards_bad/$$guard.good.log; \
+		if GUARD=$$guard GUARD_CASE=tests/cases/$$file GUARD_DIR=$(CHECK_DIR)/flow_guards_bad \
+			openroad -no_init -no_splash -exit scripts/flow_guard_case.tcl > $$log 2>&1 && grep -qF "$$message" $$log; then \
+			grep -F "$$message" $$log; \
+		else \
+			cat $$log; echo "the $$guard parser did not read tests/cases/$$file"; status=1; \
+		fi; \
+	done; \
+	for case in liberty:liberty_quoted_direction.lib:FLW-0933 slew:slew_report_split_lines.txt:FLW-0935; do \
+		guard=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; message=$${rest#*:}; \
+		log=$(CHECK_DIR)/flow_guards_bad/$$guard.log; \
+		if GUARD=$$guard GUARD_CASE=tests/cases/$$file GUARD_DIR=$(CHECK_DIR)/flow_guards_bad \
+			openroad -no_init -no_splash -exit scripts/flow_guard_case.tcl > $$log 2>&1; then \
+			cat $$log; echo "the $$guard guard passed tests/cases/$$file"; status=1; \
+		elif grep -q "$$message" $$log; then \
+			grep "$$message" $$log; echo "the $$guard guard failed on tests/cases/$$file, as it must"; \
+		else \
+			cat $$log; echo "the $$guard guard failed on tests/cases/$$file without $$message"; status=1; \
+		fi; \
+	done; exit $$status

@@ -66,9 +66,11 @@ TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 # tile's scan input 10 ps worse than the top's view (-0.2 against +9.8 ps).
 # Slew: the driver of a pin within 5% of its limit at SS goes one flavor
 # faster first (the fourth pass signed off two pins at 330 and 324 ps, limit 320).
-TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
+# AXI root: its chain's buffers swap flavor until the AXI flops' mean arrival
+# at SS is within 3 ps of the core flops', about one swap's step.
+TOP_ECO_MARGINS ?= ECO_AXI_TOLERANCE=3 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
 	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SLEW_SWAP_MARGIN=5 ECO_SETUP_SEQUENCE=vt_extracted
-TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl
+TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl flow/common/slew_report.tcl
 
 top-eco: top-final
 	$(call top_staged,eco,$(TOP_STAMPS)/final $(TOP_ECO),$(TOP_ECO_MARGINS),\

@@ -1,9 +1,11 @@
 # The AXI tree gets a matching delay at its root (specification, "Clock trees").
 # The tree builder balances each clock alone, so the AXI domain's few hundred
 # flops come out far earlier than the core tree, which reaches across the die
-# and into the tiles. A chain of SLVT buffers between the s_axil_aclk pin and
-# the root of its tree brings the mean arrival of the AXI flops to that of the
+# and into the tiles. A chain of buffers between the s_axil_aclk pin and the
+# root of its tree brings the mean arrival of the AXI flops to that of the
 # top's core flops, at the slow corner, before timing repair.
+# The chain is LVT, so that the ECO can move the AXI tree either way by Vt
+# swaps once the design is extracted (eco.tcl).
 
 # mean arrival of each clock's top flops at the slow corner, in ps
 proc clock_means {} {
@@ -11,7 +13,11 @@ proc clock_means {} {
   return [list [mean_clock_arrival clk slow] [mean_clock_arrival s_axil_aclk slow]]
 }
 
-proc balance_axi_root {buffer_cell {tolerance 10.0} {limit 40}} {
+# The chain aims offset_ps below the core tree's placement estimate. The fifth
+# pass balanced to 1.2 ps on estimates and its routed tree had the AXI flops
+# 29.3 ps late at SS (455.9 against 426.6 ps, flow extraction), since the core
+# tree's long wires come out faster once routed and the chain's cells don't.
+proc balance_axi_root {buffer_cell {offset_ps 0.0} {tolerance 10.0} {limit 40}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set port [$block findBTerm s_axil_aclk]
@@ -26,7 +32,9 @@ proc balance_axi_root {buffer_cell {tolerance 10.0} {limit 40}} {
   set location [list [expr {([$box xMin] + [$box xMax]) / 2}] $top_row]
 
   lassign [clock_means] core axi
-  utl::info FLW 950 [format "before the AXI root chain: core flops %.1f ps, AXI flops %.1f ps (slow mean)" $core $axi]
+  utl::info FLW 950 [format "before the AXI root chain: core flops %.1f ps, AXI flops %.1f ps (slow mean), aim %.1f ps below the core" \
+    $core $axi $offset_ps]
+  set core [expr {$core - $offset_ps}]
   if {$core - $axi <= $tolerance} {
     return
   }
@@ -56,9 +64,10 @@ proc balance_axi_root {buffer_cell {tolerance 10.0} {limit 40}} {
     [$last findITerm A] connect $feed
     [$last findITerm Y] connect $tail
     lassign [clock_means] core axi
+    set core [expr {$core - $offset_ps}]
   }
   utl::info FLW 951 [format "%d %s in the AXI root: core flops %.1f ps, AXI flops %.1f ps (slow mean)" \
-    $count $buffer_cell $core $axi]
+    $count $buffer_cell [expr {$core + $offset_ps}] $axi]
   if {$core - $axi > $tolerance} {
     utl::warn FLW 952 [format "the AXI tree is still %.1f ps early after %d buffers" [expr {$core - $axi}] $count]
   }

@@ -74,12 +74,18 @@ report_eco_slack "before, extracted"
 # pins, so the wires and the extraction stay valid and nothing is routed again.
 # (The resizer's own Vt swap crashed here, in the global router's callback,
 # with no global route loaded.)
-# Setup: each cell of a path short of ECO_SETUP_MARGIN at the slow corner goes
+# Setup: each cell of a path short of ECO_SETUP_MARGIN at either corner goes
 # one flavor faster (RVT to LVT; LVT to SLVT with ECO_VT_SLVT=1), unless its
 # worst hold slack (over both corners) is under ECO_VT_HOLD_GUARD.
-# Hold: each cell of a path short of ECO_HOLD_MARGIN at the fast corner goes
+# Hold: each cell of a path short of ECO_HOLD_MARGIN at either corner goes
 # one flavor slower (SLVT to LVT, LVT to RVT), unless its worst setup slack
 # is under ECO_SETUP_MARGIN plus ECO_VT_SETUP_GUARD.
+# Both passes read both corners in the flow's constraints, which hold every
+# path that sign-off's func and shift modes and the flat check time: scan_en is
+# free (the flat check's shift mode), every port's minimum delay is that of
+# both modes or 30 ps tighter, and the maximum delays are func's, far inside
+# shift's half period. The fifth pass read hold at the fast corner alone and
+# left a 17.2 ps miss at SS from scan_en to three AXI registers.
 proc vt_split {cell_name} {
   if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $cell_name -> base flavor]} {
     return [list $base $flavor]
@@ -104,31 +110,33 @@ proc inst_worst_slack {inst min_max} {
 proc eco_vt_pass {check margin_ps max_paths guard_ps} {
   set db [ord::get_db]
   if {$check eq "setup"} {
-    set path_delay max; set scene slow; set other min
+    set path_delay max; set other min
     set next [dict create R L]
     if {[info exists ::env(ECO_VT_SLVT)] && $::env(ECO_VT_SLVT)} {
       dict set next L SL
     }
   } else {
-    set path_delay min; set scene fast; set other max
+    set path_delay min; set other max
     set next [dict create SL L L R]
   }
-  # the paths' cells first: a later search frees these path ends
+  # the paths' cells first, at both corners: a later search frees these path ends
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count $max_paths \
-      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
-    # the pins run from the endpoint back through the clock network: stop at
-    # the data path's start, so that no clock cell is swapped
-    set start [[[$path_end path] start_path] pin]
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst ne "NULL" && ![$pin is_top_level_port]} {
-        set name [get_full_name $inst]
-        if {![dict exists $candidates $name]} {
-          dict set candidates $name $inst
+  foreach scene {slow fast} {
+    foreach path_end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count $max_paths \
+        -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+      # the pins run from the endpoint back through the clock network: stop at
+      # the data path's start, so that no clock cell is swapped
+      set start [[[$path_end path] start_path] pin]
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && ![$pin is_top_level_port]} {
+          set name [get_full_name $inst]
+          if {![dict exists $candidates $name]} {
+            dict set candidates $name $inst
+          }
         }
+        if {$pin eq $start} break
       }
-      if {$pin eq $start} break
     }
   }
   set swapped 0
@@ -174,24 +182,12 @@ set ::eco_slew_drivers {}
 set ::eco_slew_all {}
 # pins whose slew at the slow corner is over (1 - margin/100) of their limit,
 # from the worst 2000
+source $::env(PROJECT_DIR)/flow/common/slew_report.tcl
 proc slew_violators {margin_percent} {
   with_output_to_variable text {
     report_check_types -max_slew -max_count 2000 -scenes slow -no_line_splits
   }
-  set pins {}
-  set read 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit slew]} {
-      incr read
-      if {$slew > $limit * (1.0 - $margin_percent / 100.0)} {
-        lappend pins $name
-      }
-    }
-  }
-  if {$read == 0} {
-    utl::error FLW 935 "eco: no pin read from report_check_types -max_slew"
-  }
-  return $pins
+  return [slew_report_pins $text $margin_percent]
 }
 proc eco_slew_pass {margin_percent guard_ps} {
   set db [ord::get_db]
@@ -252,12 +248,86 @@ proc eco_slew_swap {margin_percent guard_ps} {
   set over [llength [slew_violators 0]]
   utl::report "eco: slew, $total swaps in all; $over pins over the Liberty limits after them"
 }
+# AXI root on the extraction
+# The tree stage balanced the AXI tree on placement estimates. Its root chain
+# (axi_root_delay_*, LVT) now goes one buffer at a time a flavor faster while
+# the AXI flops' mean arrival at SS is later than the core flops' by more than
+# ECO_AXI_TOLERANCE, or a flavor slower while earlier; a swap that leaves the
+# two further apart is undone and ends the pass.
+source /opt/signoff/sdc.tcl
+proc axi_root_gap {corner} {
+  return [expr {[mean_clock_arrival s_axil_aclk $corner] - [mean_clock_arrival clk $corner]}]
+}
+proc eco_balance_axi_root {tolerance_ps} {
+  set db [ord::get_db]
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^axi_root_delay_([0-9]+)$} [$inst getName] -> index]} {
+      lappend chain [list $index $inst]
+    }
+  }
+  if {![llength $chain]} {
+    utl::error FLW 936 "eco: no AXI root chain (axi_root_delay_*) in the design"
+  }
+  set chain [lmap entry [lsort -integer -index 0 $chain] {lindex $entry 1}]
+  set gap [axi_root_gap slow]
+  utl::report [format "eco: AXI flops %+.1f ps from the core flops at SS (%+.1f at FF), mean arrival, %d chain buffers" \
+    $gap [axi_root_gap fast] [llength $chain]]
+  set swaps 0
+  while {abs($gap) > $tolerance_ps} {
+    set next [expr {$gap > 0 ? {R L L SL} : {SL L L R}}]
+    set target ""
+    foreach inst $chain {
+      set split [vt_split [[$inst getMaster] getName]]
+      if {$split ne {} && [dict exists $next [lindex $split 1]]} {
+        set target $inst
+        break
+      }
+    }
+    if {$target eq ""} {
+      utl::warn FLW 937 [format "eco: AXI root chain has no flavor left, AXI flops %+.1f ps from the core flops at SS" $gap]
+      break
+    }
+    lassign [vt_split [[$target getMaster] getName]] base flavor
+    set old [$target getMaster]
+    $target swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get $next $flavor]]
+    set new_gap [axi_root_gap slow]
+    if {abs($new_gap) >= abs($gap)} {
+      $target swapMaster $old
+      break
+    }
+    set gap $new_gap
+    incr swaps
+  }
+  set flavors {}
+  foreach inst $chain {
+    dict incr flavors [lindex [vt_split [[$inst getMaster] getName]] 1]
+  }
+  utl::report [format "eco: AXI root, %d swaps, AXI flops %+.1f ps from the core flops at SS (%+.1f at FF); chain %s" \
+    $swaps $gap [axi_root_gap fast] $flavors]
+}
+
 if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
+  if {[info exists ::env(ECO_AXI_TOLERANCE)]} {
+    eco_balance_axi_root $::env(ECO_AXI_TOLERANCE)
+    report_eco_slack "after the AXI root swaps, extracted"
+  }
   if {[info exists ::env(ECO_SLEW_SWAP_MARGIN)]} {
     eco_slew_swap $::env(ECO_SLEW_SWAP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   }
   eco_vt_swap setup $::env(ECO_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   eco_vt_swap hold $::env(ECO_HOLD_MARGIN) [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_VT_SETUP_GUARD)}]
+
+  # what the swaps could not repair is named here, not only at sign-off
+  foreach corner {slow fast} {
+    foreach {min_max check} {max setup min hold} {
+      set slack [worst_path_slack $corner $min_max]
+      if {$slack < 0} {
+        utl::warn FLW 938 [format "eco: %s slack %.1f ps at %s after the swaps" $check $slack $corner]
+        report_checks -path_delay $min_max -scenes $corner -format end -group_path_count 10
+      }
+    }
+  }
 }
 
 # Without buffers (ECO_BUFFERS=0) the swaps are the whole ECO: no cell moves

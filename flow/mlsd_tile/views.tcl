@@ -34,31 +34,6 @@ write_timing_model -library_name mlsd_tile_$corner $lib
 # Each signal input gets the maximum transition that the view was written for
 # (views_sdc.tcl), which write_timing_model leaves out: the top's repair and
 # sign-off then hold the tiles' inputs to it. The clock and supply pins get none.
-set file [open $lib]
-set text [read $file]
-close $file
-set limited 0
-set out {}
-set pin ""
-foreach line [split $text "\n"] {
-  lappend out $line
-  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
-    set pin $name
-  } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    if {$pin ni {clk VDD VSS}} {
-      lappend out "${indent}max_transition : $tile_input_max_transition;"
-      incr limited
-    }
-    set pin ""
-  } elseif {$pin ne "" && [regexp {direction :} $line]} {
-    set pin ""
-  }
-}
-if {$limited == 0} {
-  utl::error FLW 933 "no input pin of $lib got a maximum transition"
-}
-set file [open $lib w]
-puts -nonewline $file [join $out "\n"]
-close $file
-utl::info FLW 934 "$limited inputs of mlsd_tile_$corner.lib limited to $tile_input_max_transition ps"
+source $::env(PROJECT_DIR)/flow/mlsd_tile/liberty_limits.tcl
+limit_input_transitions $lib $tile_input_max_transition
 utl::info FLW 930 "mlsd_tile_$corner.lib written from $stage"
