@@ -133,3 +133,4 @@ tile-clean:
 include mk/ci.mk
 include mk/signoff.mk
 include scripts/checks.mk
+include mk/grid.mk

@@ -616,6 +616,8 @@ The tile's grid has M1 and M2 rails and M5 straps (0.216 um, VDD and VSS in pair
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A tile may drop 1% and the top 2%. The tile's IR run is fed only at the points where the top's via stacks land on its M5 straps, so that the drop along the straps between stacks is counted in the tile's 1%. The same points are the tile's supply pins, where the top's analysis draws the tile's current, so the top's 2% counts the drop from the bumps to the stacks and the tile's 1% the drop from the stacks to its cells. Over a tile, VDD and VSS straps of M8 stand half a pitch apart and are placed symmetric about the tile's middle, so that the mirrored north row is fed at the same tile-local points as the south row. ``scripts/tile_power_sources.tcl`` reads those points from the top's grid into the tile's sign-off configuration, and ``flow/mlsd_tile/post_pdn.tcl`` makes the tile's supply pins from that configuration. The chip feeds the top through a bump array over it, VDD and VSS bumps alternating in a checkerboard of 40 um with pads of 16 um, each pad over two M9 straps of its net, and ``scripts/top_power_sources.tcl`` writes the M9 points under the pads into the top's configuration.
 
+``make check-top-grid`` holds the top's grid to this on the floorplan database, before the top's own cells are placed. It fails where a pad lies over fewer than two M9 straps of its net, or where the drop from the feed points to the tiles, with only the tiles' current drawn, exceeds the top's 2%. It also reports the M6 landings of the stacks. Its figures for the grid in use and for two earlier grids are in the run record "Top third pass".
+
 .. list-table:: Tile power and IR drop (sign-off of ``mlsd_tile``)
    :header-rows: 1
 

@@ -1,5 +1,5 @@
 Top third pass: supply pins at the stacks, a 2 um grid, ports over the tiles
-==========================================================================
+===========================================================================
 
 The top was taken again from synthesis, as variant ``base`` (the one that ``make signoff`` builds), with the RTL of commit 04ba166 and the flow of commit d6e3547. The first full sign-off of the top (variant ``spine``, run record "Top second pass") failed on four checks, and each change below answers one of them.
 
@@ -27,14 +27,56 @@ Changes
      - Setup lost 26 ps from global route to the routed and extracted top. Sign-off times the stream inputs from the register nearest the mean arrival of the routed tree (``in_block[209]``), the flow from its choice at the tree stage (``in_block[360]``), and the late-clocked input registers missed hold.
      - Setup margin 40 ps in the repairs after the tree and after global route. The flow's constraints (not sign-off's) put the stream inputs' minimum delay 30 ps below the specification's.
 
-Design-time checks before the run
+Checks of the grid before the run
 ---------------------------------
 
-These were made outside the flow, to choose the changes, and are not sign-off figures.
+The grid was chosen on the floorplan, before any routing. ``make check-top-grid`` (``scripts/top_grid.tcl``) repeats the checks that chose it. It reads the top's floorplan database and fails where a bump pad lies over fewer than two M9 straps of its net. It reports the M6 landings of the stacks. It also solves the static drop with only the tiles' current (23.7 mW each) drawn at the tiles' supply pins, fed at the points that ``scripts/top_power_sources.tcl`` finds under the pads, and fails above the top's 2%. The top's own cells are not yet placed at that stage, so these are design-time figures, not sign-off's.
 
-- OpenROAD's ``analyze_power_grid`` on the routed ``spine`` database, with only the tiles' power (23.7 mW each) and the bump points as sources, gave 6.69% on VSS, as sign-off's 6.63%. Read again with the tile's LEF pins cut down to the pads, the same grid gave 0.87%.
-- On the new top's floorplan, tiles' power only: 1.38% VDD and 0.50% VSS with the M9 straps at an offset of 4 um, where each VDD pad landed on one strap; 0.57% and 0.50% at the offset used.
-- The kit's rules for M5 to M9 and V4 to V9, run on the ``spine`` floorplan's grid rebuilt with three-row stacks, found no M6.W.2. They flagged V5.M6.AUX.2 and V7.M8.AUX.2 inside the via cells, rules that stock blocks break too and that sign-off does not judge (40,678 and 37,950 of their markers on variant ``spine``).
+The table gives the check's figures as it prints them now, rerun on the existing databases. The third pass's grid is unchanged in later passes, so the floorplan of variant ``base_eco`` (``2_floorplan.odb``) carries it. The same grid with its M9 straps at the offset of ``spine``, 4 um, is the bad input of ``make check-top-grid-bad``, which builds it from the same variant's floorplan before the grid (``tests/cases/top_grid_m9_offset.tcl``). Variant ``spine`` was read from its own floorplan database, whose tile abstract still has the whole M5 straps as supply pins.
+
+.. list-table:: ``make check-top-grid``, tiles' current only
+   :header-rows: 1
+
+   * - Grid
+     - Pads over two straps of their net
+     - Feed points, VDD and VSS
+     - M6 landings (um)
+     - Drop, VDD
+     - Drop, VSS
+   * - ``spine``, 1.6 um straps, M9 every 20 um for each net
+     - none
+     - 612 and 612
+     - 1.514 and 1.536
+     - 5.41%
+     - 6.69%
+   * - 2 um straps, M9 at an offset of 4 um
+     - VSS only
+     - 612 and 1,224
+     - 0.260 and 0.282
+     - 1.38%
+     - 0.50%
+   * - 2 um straps, M9 at an offset of 1.5 um (used)
+     - both
+     - 1,224 and 1,224
+     - 0.260 and 0.282
+     - 0.57%
+     - 0.50%
+
+On ``spine`` the tiles' current alone gives nearly the drop that sign-off found at the tile centre nodes (5.31% and 6.63%), so that drop lay in the grid and the tiles' pins, not in the top's own cells. At the offset of 4 um every VDD pad lay over one strap, and the VDD drop was 2.8 times that on VSS. The check on the grid in use printed::
+
+    top_grid: VDD: each of 68 pads over two or more of its 66 M9 straps
+    top_grid: VSS: each of 68 pads over two or more of its 66 M9 straps
+    top_grid: M6 landings across the layer, um and count: 0.260 6592 0.282 6592
+    top_grid: VDD: 16 tiles at 23.7 mW, 1224 feed points, worst drop 4.01 mV (0.57%) at tile[12].u_tile (538.2540, 73.4400)
+    top_grid: VSS: 16 tiles at 23.7 mW, 1224 feed points, worst drop 3.53 mV (0.50%) at tile[9].u_tile (371.8380, 258.5760)
+    top_grid: PASS
+
+and on the bad input::
+
+    FAIL top_grid: VDD: 68 of 68 pads over fewer than two of its M9 straps, first at (12.016, 26.008) over 1
+    top_grid: VDD: 16 tiles at 23.7 mW, 612 feed points, worst drop 9.66 mV (1.38%) at tile[6].u_tile (289.2780, 73.4400)
+
+Two other checks were made at the time with scripts that were not kept, and their figures are not given here: the drop of the ``spine`` grid read with the tile's pins cut down to pads, and a run of the kit's rules for the upper metal and via layers on a rebuilt ``spine`` grid. Both questions were settled by sign-off of ``base`` below, where ir passes with the tiles' pads as supply pins and drc no longer reports M6.W.2.
 
 Flow
 ----

@@ -40,7 +40,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | `tb/` | self-checking testbenches of the top and the tile, and the four-state Icarus bench |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS settings and hooks: floorplan, pins, power grid, scan swap and stitch, clock balance, views, ECO |
-| `scripts/` | the project's own checks: four-state run, scan shift, Vt mix, flat timing, clock tree, floorplans, trellis stages, feed points, top drop |
+| `scripts/` | the project's own checks: four-state run, scan shift, Vt mix, flat timing, clock tree, floorplans, trellis stages, feed points, top grid, top drop |
 | `signoff/` | sign-off configurations, the locked limits, the generated feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
@@ -59,5 +59,6 @@ The tools are the installed OpenROAD, Yosys, Verilator, Icarus Verilog, OpenROAD
 | `make signoff` | both levels to GDS, `signoff` at each level, the own checks and the hand-off views in `build/handoff/` |
 | `make checks`, `make checks-bad` | the own checks on the current builds, and each on its bad input |
 | `make tile-power-sources`, `make top-power-sources` | the feed points of each level, written into `signoff/` from the built grids |
+| `make check-top-grid`, `make check-top-grid-bad` | the top's grid on its floorplan (`mk/grid.mk`): two M9 straps under every bump pad, the M6 landings of the stacks, and the drop to the tiles with their current alone, and the check on a grid with its M9 straps moved, which it must reject |
 
 Where `signoff` itself cannot judge something the item would stand in `signoff/pending` with a reason starting with `tool:`. There is no such item at present.
