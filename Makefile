@@ -134,3 +134,4 @@ include mk/ci.mk
 include mk/signoff.mk
 include scripts/checks.mk
 include mk/grid.mk
+include mk/proofs.mk

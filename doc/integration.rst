@@ -132,4 +132,4 @@ Open
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
 - Both levels sign off: the tile (27 checks) and the top (run record "Top fifth pass", variant ``base_eco``, 29 checks; setup +25.7 ps, hold +12.2 ps at FF, IR drop 1.10% VDD and 1.07% VSS). RTL freeze is declared on commit 04ba166. Flat timing across the hierarchy passes in ``func`` at both corners and in ``shift`` at the fast corner; in ``shift`` at the slow corner, ``scan_en`` reaches three AXI registers' scan enables 17.2 ps too early for hold, a path that sign-off, holding ``scan_en`` in both modes, does not time.
 - The tile's Liberty views hold every signal input to a 150 ps transition, which the top must meet. The slow view is written at that transition and the typical and fast views with a ``BUFx4`` driver, so each view's scalar input constraints are safe for the check it sets (setup at SS, hold at TT and FF); the slow view's hold constraints are not, and flat timing checks them.
-- The top's mutation score is 30 of 30 and 19 of 20 in control. The tile's is 29 of 30.
+- The top's mutation score is 30 of 30 and 19 of 20 in control. The survivor, ``period_count`` without its core reset, is proved to change no output. The tile's score is 30 of 30.

@@ -28,12 +28,12 @@ signoff-top: tile-views
 
 checks:
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-vt check-flat-timing check-clock-tree check-top-floorplan \
-		check-trellis-stages check-tile-power-sources check-top-power-sources check-top-grid check-top-ir CHECK_TOP_RESULTS=$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)
+		check-trellis-stages check-tile-power-sources check-top-power-sources check-top-grid check-top-ir check-period-count-proof CHECK_TOP_RESULTS=$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)
 
 checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
 		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad \
-		check-fresh-bad check-flow-guards-bad check-top-grid-bad
+		check-fresh-bad check-flow-guards-bad check-top-grid-bad check-period-count-proof-bad
 
 # hand-off views of both levels
 handoff:

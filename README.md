@@ -22,7 +22,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Channels between tiles | at most 10 um | 9.984 um | `make check-top-floorplan` on variant `spine` |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | SLVT 1.5%, LVT 4.7%, RVT 93.8% | `make check-vt`, cef1c32 |
 | Vt mix, top | same | SLVT 4.2%, LVT 20.2%, RVT 75.6% of the top's own 35,945 cells | `make check-vt` on variant `base_eco`, 45ae60d |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30; top 30 of 30 and 19 of 20 | `signoff --only mutants`, 96d10ce |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30; top 30 of 30 and 19 of 20, the survivor proved to change no output | `signoff --only mutants`, 96d10ce; `check-period-count-proof` |
 | Insertion delay and skew | 595 ps, 100 ps, flat over both clocks | 493.7 ps and 82.2 ps over all 51,637 flops (slow) | `make check-clock-tree-top` on variant `base_eco`, 45ae60d |
 | IR drop, tile | 1% | 0.46%, fed at the top's 169 VDD and 182 VSS stack points | tile sign-off, cef1c32 |
 | DRC, top | no rule beyond a stock block's | none beyond a stock block's (456 of 2,278 windows) | `signoff run` on variant `base_eco`, 45ae60d |
@@ -30,6 +30,10 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | Scan | 17 chains at the top, one in the tile | 256 bits through each of the 17 chains (51,637 flops), none wrong | `make check-scan-top` on variant `base_eco`, 45ae60d |
 | Flat timing | met in both modes and corners | func: setup +9.8 ps, hold +9.0 ps (fast); shift fast PASS; **shift slow hold -17.2 ps** (`scan_en` to three AXI scan enables, not timed by sign-off) | `make check-flat-timing-top` on variant `base_eco`, 45ae60d |
 | Input 360 ps, output 450 ps, AXI 900 ps | locked | in the top's SDC, held by `signoff --early` | CI |
+
+The top's one surviving mutant, `period_count` without its core reset (`rtl/tap_adapt.v`, control draw), is answered by a proof, because no test can catch it. The counter is also cleared at every edge that ends a cycle in which the core is not adapting, and the core reset clears `armed` at the edge at which it would have cleared the counter. Without its reset the counter can step once more at that edge and is cleared at the next, so it differs in one cycle only, in which the core is not adapting and nothing reads it. The testbench's `resets` run resets the core while the tap adapts, and every run passes with the mutant in place.
+
+`scripts/tap_adapt_equiv.sby` proves by k-induction, from a start of zeros and under any inputs, that the arm control and the tap adaptation give the same outputs as their copy patched with `tests/cases/period_count_no_core_reset.patch`. The rest of the top is the same in both designs and reads these two modules only at those outputs, so every pin of the top is equal as well. The same proof fails on `tests/cases/tap_base_no_core_reset.patch`, where the working tap keeps its value through a core reset, and a search of 12 cycles finds that value at `work_tap`. A proof that is undecided or runs past 300 s fails.
 
 ## Layout of the repository
 
@@ -44,7 +48,7 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 | `signoff/` | sign-off configurations, the locked limits, the generated feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
-| `tests/cases/` | bad inputs that each own check must reject |
+| `tests/cases/` | bad inputs that each own check must reject, and the surviving mutant as a patch |
 
 ## Building
 
@@ -58,6 +62,7 @@ The tools are the installed OpenROAD, Yosys, Verilator, Icarus Verilog, OpenROAD
 | `make top-eco` | timing repair on the routed top, in a variant of its own (`flow/common/eco.tcl`) |
 | `make signoff` | both levels to GDS, `signoff` at each level, the own checks and the hand-off views in `build/handoff/` |
 | `make checks`, `make checks-bad` | the own checks on the current builds, and each on its bad input |
+| `make check-period-count-proof`, `make check-period-count-proof-bad` | the proof that the top's surviving mutant changes no output, and the same proof on a mutant that changes the tap, which it must reject (yosys with read_slang, sby, yices) |
 | `make tile-power-sources`, `make top-power-sources` | the feed points of each level, written into `signoff/` from the built grids |
 | `make check-top-grid`, `make check-top-grid-bad` | the top's grid on its floorplan (`mk/grid.mk`): two M9 straps under every bump pad, the M6 landings of the stacks, and the drop to the tiles with their current alone, and the check on a grid with its M9 straps moved, which it must reject |
 
