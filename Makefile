@@ -135,3 +135,5 @@ include mk/signoff.mk
 include scripts/checks.mk
 include mk/grid.mk
 include mk/proofs.mk
+include mk/leakage.mk
+include mk/handoff.mk

@@ -3,14 +3,15 @@
 # which is the variant's name with _eco.
 TOP_SIGNOFF_VARIANT ?= base
 TOP_SIGNOFF_RESULTS := $(TOP_SIGNOFF_VARIANT)_eco
-HANDOFF := build/handoff
 
 SIGNOFF_TILE_CORES ?= $(SIGNOFF_CORES)
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks signoff-handoff checks checks-bad handoff
 
-# The tile's sign-off and the top's flow may run side by side (make -j2); the
-# checks and the hand-off wait for both levels.
+# Run without -j: the tile's views do not wait for its final stage, and the
+# flow's own steps, called by name, race under it (the tile's synthesis read
+# its canonical netlist before it was written). The checks and the hand-off
+# wait for both levels.
 signoff: signoff-checks signoff-handoff
 
 signoff-checks: signoff-tile signoff-top
@@ -33,16 +34,5 @@ checks:
 checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
 		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad \
-		check-fresh-bad check-flow-guards-bad check-top-grid-bad check-period-count-proof-bad
-
-# hand-off views of both levels
-handoff:
-	mkdir -p $(HANDOFF)/mlsd_tile $(HANDOFF)/ascoli_mlsd
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mlsd_tile/
-	cp $(TILE_VIEWS)/mlsd_tile.lef $(TILE_VIEWS)/mlsd_tile_slow.lib $(TILE_VIEWS)/mlsd_tile_typical.lib \
-		$(TILE_VIEWS)/mlsd_tile_fast.lib $(HANDOFF)/mlsd_tile/
-	cp constraints/mlsd_tile_*.sdc $(HANDOFF)/mlsd_tile/
-	cp $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.gds \
-		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.v \
-		$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)/6_final.spef $(HANDOFF)/ascoli_mlsd/
-	cp constraints/ascoli_mlsd_*.sdc $(HANDOFF)/ascoli_mlsd/
+		check-fresh-bad check-flow-guards-bad check-top-grid-bad check-period-count-proof-bad \
+		check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad

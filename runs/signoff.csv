@@ -29,3 +29,15 @@ mlsd_tile,setup_slack_ns,0.009798
 mlsd_tile,synth_cells,41904
 mlsd_tile,timed_endpoints,12096
 mlsd_tile,wire_length_um,189272
+mlsd_tile-leakage,cell_area_um2,5534.13
+mlsd_tile-leakage,core_area_um2,9526.22
+mlsd_tile-leakage,die_area_um2,9974.35
+mlsd_tile-leakage,excepted_endpoints,0
+mlsd_tile-leakage,exceptions,2
+mlsd_tile-leakage,hold_slack_ns,0.00898
+mlsd_tile-leakage,period_ns,0.9033
+mlsd_tile-leakage,power_mw,23.6746
+mlsd_tile-leakage,setup_slack_ns,0.005183
+mlsd_tile-leakage,synth_cells,41904
+mlsd_tile-leakage,timed_endpoints,12096
+mlsd_tile-leakage,wire_length_um,189274

@@ -76,7 +76,7 @@ top-eco: top-final
 	$(call top_staged,eco,$(TOP_STAMPS)/final $(TOP_ECO),$(TOP_ECO_MARGINS),\
 		( rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/ && \
 		  rm -f $(TOP_ECO_RESULTS)/6_* && \
-		  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_def.tcl && \
+		  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def && \
 		  $(TOP_ECO_ORFS) $(TOP_ECO_MARGINS) ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-			run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl && \
+			run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
 		  $(TOP_ECO_ORFS) do-finish do-gds ))

@@ -74,14 +74,14 @@ top-place: top-global-place
 
 top-image: top-place
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/ascoli_mlsd_place.png \
-		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
+		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl RUN_LOG_NAME_STEM=image
 
 # pictures of the routed top and tile, for runs/images
 top-final-image:
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/ascoli_mlsd_final.png \
-		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
+		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl RUN_LOG_NAME_STEM=image
 	TOP_DB=$(TILE_RESULTS)/6_final.odb TOP_IMAGE=$(TILE_WORK)/mlsd_tile_final.png \
-		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl
+		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(PROJECT_DIR)/flow/ascoli_mlsd/image.tcl RUN_LOG_NAME_STEM=image
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_STAMPS)
