@@ -58,7 +58,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # The closed tile leaks 0.02026 mW (typical corner, workload). Its recovery
-# under the specification's guards came to 0.01849 mW.
+# under the specification's guards came to 0.01851 mW.
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0190

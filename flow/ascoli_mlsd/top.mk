@@ -31,10 +31,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Placement, which times the tile's paths, and the clock tree, which balances
 # against its internal clock path, hash its Liberty.
 # A stage reruns when the hash of its inputs, the stage before it included,
-# differs from the hash recorded when it last passed.
+# differs from the hash recorded when it last passed. The views' folder is
+# hashed relative to the checkout, so that a checkout laid elsewhere over the
+# same build reruns nothing.
 define top_staged
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$( (cat $(2); echo '$(3) $(TOP_TILE_VIEWS) $(TOP_SETTINGS)') | sha256sum | cut -c1-64); \
+	@hash=$$( (cat $(2); echo '$(3) $(TOP_TILE_VIEWS:$(PROJECT_DIR)/%=%) $(TOP_SETTINGS)') | sha256sum | cut -c1-64); \
 	if [ -f $(TOP_STAMPS)/$(1) ] && [ "$$(cat $(TOP_STAMPS)/$(1))" = "$$hash" ]; then \
 		echo "ascoli_mlsd $(1): up to date"; \
 	else \

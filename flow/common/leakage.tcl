@@ -232,7 +232,7 @@ proc slew_pins {margin_percent} {
   with_output_to_variable text {
     report_check_types -max_slew -max_count 2000 -scenes slow -no_line_splits
   }
-  return [slew_report_pins $text $margin_percent]
+  return [slew_report_slews $text $margin_percent]
 }
 
 # each port with its setup slack, worst over both corners
@@ -279,9 +279,11 @@ proc guard_breaks {swapped} {
     }
   }
 
-  # a new pin near its slew limit blames the swapped cells on its net
-  foreach name [slew_pins $slew_margin] {
-    if {[dict exists $slew_before $name]} continue
+  # A pin near its slew limit blames the swapped cells on its net, unless it
+  # was as near before: a pin already there may not get slower either, since
+  # sign-off read one such pin 15 ps over its limit after the top's first try.
+  dict for {name slew} [slew_pins $slew_margin] {
+    if {[dict exists $slew_before $name] && $slew <= [dict get $slew_before $name]} continue
     set found 0
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]]] {
       set inst_name [get_full_name [$pin instance]]
@@ -373,10 +375,7 @@ utl::report "leakage before, slow corner:"
 report_power -corner slow
 
 set floors [endpoint_floors]
-set slew_before {}
-foreach name [slew_pins $slew_margin] {
-  dict set slew_before $name 1
-}
+set slew_before [slew_pins $slew_margin]
 if {$port_shift ne ""} {
   set ports_before [port_slacks]
 }
