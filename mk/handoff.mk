@@ -1,0 +1,173 @@
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_THREADS ?= 4
+PYTHON_EXE ?= python3
+
+HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)
+HANDOFF_SIGNOFF_TILE ?= build/signoff/mlsd_tile
+HANDOFF_SIGNOFF_TOP ?= build/signoff/ascoli_mlsd
+
+HANDOFF_TILE := $(HANDOFF)/mlsd_tile
+HANDOFF_TOP := $(HANDOFF)/ascoli_mlsd
+
+# the kit's Liberty of a corner, the tile's views of that corner beside it at the top
+HANDOFF_KIT_LIBS = $(call TILE_LIBS,$(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TC_NLDM)))
+HANDOFF_TOP_LIBS = $(call HANDOFF_KIT_LIBS,$(1)) $(HANDOFF_TILE_VIEWS)/mlsd_tile_$(1).lib
+
+# Sign-off extracts every corner with the kit's one set of rules (asap7 ships
+# a single rcx_patterns.rules), so its SS and FF parasitics, which it times as
+# maximum and minimum RC, are the same extraction. The hand-off keeps one file
+# and stops if they ever differ.
+define handoff_parasitics
+	@cmp -s $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef || \
+		{ echo "FAIL handoff $(2): $(1)/parasitics/SS.spef and FF.spef differ, so the kit's single RC no longer holds"; exit 1; }
+	cp $(1)/parasitics/SS.spef $(3)/$(2)_rc_nominal.spef
+endef
+
+# self-contained SDC of each mode, read by the timer on the routed database
+# $(1) design, $(2) database, $(3) sign-off run, $(4) slow libraries, $(5) fast libraries, $(6) hand-off folder
+define handoff_sdc
+	@for mode in func shift; do \
+		HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$mode HANDOFF_DB=$(2) HANDOFF_WORK=$(HANDOFF_WORK)/sdc \
+		HANDOFF_SLOW_LIBS='$(4)' HANDOFF_FAST_LIBS='$(5)' \
+		HANDOFF_SLOW_SPEF=$(3)/parasitics/SS.spef HANDOFF_FAST_SPEF=$(3)/parasitics/FF.spef \
+		HANDOFF_SDC=$(6)/$(1)_$$mode.sdc \
+			openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl \
+			> $(HANDOFF_WORK)/sdc/$(1)_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc/$(1)_$$mode.log; exit 1; }; \
+		grep -E '^sdc:' $(HANDOFF_WORK)/sdc/$(1)_$$mode.log; \
+		tclsh flow/handoff/sdc_check.tcl $(6)/$(1)_$$mode.sdc || exit 1; \
+	done
+endef
+
+.PHONY: handoff handoff-tile handoff-top handoff-manifest check-top-view check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad
+
+handoff: handoff-tile handoff-top
+	$(MAKE) --no-print-directory check-top-view
+	$(MAKE) --no-print-directory handoff-manifest
+
+# tile
+handoff-tile:
+	$(call check_fresh,$(HANDOFF_SIGNOFF_TILE)/layout/final.v $(HANDOFF_SIGNOFF_TILE)/parasitics/SS.spef \
+		$(HANDOFF_SIGNOFF_TILE)/parasitics/FF.spef $(HANDOFF_TILE_VIEWS)/mlsd_tile.lef \
+		$(foreach corner,slow typical fast,$(HANDOFF_TILE_VIEWS)/mlsd_tile_$(corner).lib),$(HANDOFF_TILE_RESULTS)/6_final.odb,handoff mlsd_tile)
+	rm -rf $(HANDOFF_TILE)
+	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)/sdc
+	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_TILE_RESULTS)/6_final.gds mlsd_tile $(HANDOFF_TILE)/mlsd_tile.gds
+	cp $(HANDOFF_TILE_VIEWS)/mlsd_tile.lef $(HANDOFF_TILE)/
+	cp $(foreach corner,slow typical fast,$(HANDOFF_TILE_VIEWS)/mlsd_tile_$(corner).lib) $(HANDOFF_TILE)/
+	cp $(HANDOFF_SIGNOFF_TILE)/layout/final.v $(HANDOFF_TILE)/mlsd_tile.v
+	$(call handoff_parasitics,$(HANDOFF_SIGNOFF_TILE),mlsd_tile,$(HANDOFF_TILE))
+	$(call handoff_sdc,mlsd_tile,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TILE),\
+		$(call HANDOFF_KIT_LIBS,slow),$(call HANDOFF_KIT_LIBS,fast),$(HANDOFF_TILE))
+
+# timing model of one corner, in a session of its own
+define top_view
+	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) \
+	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef \
+		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/$(1).log \
+		flow/handoff/views.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(1).log; exit 1; }
+	@grep FLW-0940 $(HANDOFF_WORK)/views/$(1).log
+endef
+
+# top
+# Each corner's timing model is written in a session of its own: with several
+# corners loaded, the fast view got the slow clock-to-output and hid hold.
+handoff-top:
+	$(call check_fresh,$(HANDOFF_SIGNOFF_TOP)/layout/final.v $(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef \
+		$(HANDOFF_SIGNOFF_TOP)/parasitics/FF.spef,$(HANDOFF_TOP_RESULTS)/6_final.odb,handoff ascoli_mlsd)
+	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/views
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/views
+	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds ascoli_mlsd $(HANDOFF_TOP)/ascoli_mlsd.gds \
+		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds
+	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) \
+		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/lef.log flow/handoff/views.tcl
+	$(call top_view,slow)
+	$(call top_view,typical)
+	$(call top_view,fast)
+	cp $(HANDOFF_SIGNOFF_TOP)/layout/final.v $(HANDOFF_TOP)/ascoli_mlsd.v
+	$(call handoff_parasitics,$(HANDOFF_SIGNOFF_TOP),ascoli_mlsd,$(HANDOFF_TOP))
+	$(call handoff_sdc,ascoli_mlsd,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TOP),\
+		$(call HANDOFF_TOP_LIBS,slow),$(call HANDOFF_TOP_LIBS,fast),$(HANDOFF_TOP))
+
+# the top's views read back against flat timing on the hand-off netlists and extraction
+# Bounds in ps on the shift of every port's setup and hold slack from flat
+# timing's. On the routed top (base_eco, sign-off's netlist and extraction)
+# the largest shifts were +51.4 ps of setup at s_axil_araddr[7] and +142.1 ps
+# of hold at s_axil_arready, both at the slow corner and both optimistic; the
+# bounds add 10 ps and round up. The hold bound is wide because
+# write_timing_model gives each output one clock-to-output arc, taken from its
+# latest path, so an output with a short early path (s_axil_arready from
+# s_axil_rvalid) reads late in the view. An integrator must time hold at these
+# outputs with that margin.
+VIEW_SETUP_TOLERANCE ?= 65
+VIEW_HOLD_TOLERANCE ?= 155
+VIEW_CORNERS ?= slow typical fast
+VIEW_WORK := $(HANDOFF_WORK)/top_view
+VIEW_FLAT_INPUTS = $(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v $(HANDOFF_TOP)/ascoli_mlsd_rc_nominal.spef \
+	$(HANDOFF_TILE)/mlsd_tile_rc_nominal.spef constraints/ascoli_mlsd_func.sdc constraints/ascoli_mlsd_clocks.sdc \
+	constraints/ascoli_mlsd_ports.sdc scripts/flat_session.tcl scripts/check_top_view.tcl
+
+$(VIEW_WORK)/flat_%.txt: $(VIEW_FLAT_INPUTS)
+	@mkdir -p $(VIEW_WORK)
+	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_TABLE=$@ FLAT_DESIGN=ascoli_mlsd FLAT_BLOCK=mlsd_tile FLAT_MODE=func FLAT_CORNER=$* \
+		FLAT_LIBS='$(call HANDOFF_KIT_LIBS,$*)' FLAT_NETLISTS='$(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v' \
+		FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_rc_nominal.spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_rc_nominal.spef \
+		FLAT_SDC=constraints/ascoli_mlsd_func.sdc FLAT_REPORTS=$(VIEW_WORK)/flat \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEW_WORK)/flat_$*.log; exit 1; }
+	@grep -E '^(flat|check_top_view|FAIL)' $(VIEW_WORK)/flat_$*.log
+
+# $(1) corner, $(2) view, $(3) work folder, $(4) log
+define view_session
+	VIEW_SIDE=view VIEW_CORNER=$(1) VIEW_TABLE=$(VIEW_WORK)/flat_$(1).txt VIEW_DESIGN=ascoli_mlsd VIEW_WORK=$(3) \
+		VIEW_NETLIST=$(HANDOFF_TOP)/ascoli_mlsd.v VIEW_LIBS='$(call HANDOFF_KIT_LIBS,$(1))' VIEW_LIB=$(2) \
+		VIEW_SDC=$(HANDOFF_TOP)/ascoli_mlsd_func.sdc VIEW_SETUP_TOLERANCE=$(VIEW_SETUP_TOLERANCE) VIEW_HOLD_TOLERANCE=$(VIEW_HOLD_TOLERANCE) \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(4) 2>&1
+endef
+
+check-top-view: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt)
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS),\
+		$(call view_session,$(corner),$(HANDOFF_TOP)/ascoli_mlsd_$(corner).lib,$(VIEW_WORK),$(VIEW_WORK)/view_$(corner).log) \
+		|| status=1; grep -E '^(check_top_view|FAIL)|^Error' $(VIEW_WORK)/view_$(corner).log;) \
+	exit $$status
+
+# A fast view that holds the slow corner's delays, as a session with both
+# corners loaded writes it, must fail at the fast corner.
+check-top-view-bad: $(VIEW_WORK)/flat_fast.txt
+	@mkdir -p $(VIEW_WORK)/bad
+	sed -f tests/cases/top_view_slow_as_fast.sed $(HANDOFF_TOP)/ascoli_mlsd_slow.lib > $(VIEW_WORK)/bad/ascoli_mlsd_fast.lib
+	@if $(call view_session,fast,$(VIEW_WORK)/bad/ascoli_mlsd_fast.lib,$(VIEW_WORK)/bad,$(VIEW_WORK)/bad/check.log); then \
+		cat $(VIEW_WORK)/bad/check.log; echo "check_top_view passed tests/cases/top_view_slow_as_fast.sed"; exit 1; fi; \
+	grep -E '^(check_top_view|FAIL)' $(VIEW_WORK)/bad/check.log | head -n 8; \
+	grep -q '^FAIL check_top_view fast: .* view slack .* beyond ' $(VIEW_WORK)/bad/check.log && \
+	echo "check_top_view failed on tests/cases/top_view_slow_as_fast.sed, as it must"
+
+# a top whose tile is one shape short of the tile's own GDS
+check-handoff-gds-bad:
+	@mkdir -p $(HANDOFF_WORK)/gds_bad
+	$(PYTHON_EXE) tests/cases/gds_tile_shape_removed.py $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_WORK)/gds_bad/top.gds
+	@if $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_WORK)/gds_bad/top.gds ascoli_mlsd $(HANDOFF_WORK)/gds_bad/out.gds \
+		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds > $(HANDOFF_WORK)/gds_bad/check.log 2>&1; then \
+		cat $(HANDOFF_WORK)/gds_bad/check.log; echo "gds.py passed tests/cases/gds_tile_shape_removed.py"; exit 1; fi; \
+	cat $(HANDOFF_WORK)/gds_bad/check.log; \
+	grep -q '^FAIL gds: mlsd_tile in .* differs from' $(HANDOFF_WORK)/gds_bad/check.log && \
+	echo "gds.py failed on tests/cases/gds_tile_shape_removed.py, as it must"
+
+# an SDC that still sources a file and uses a variable
+check-handoff-sdc-bad:
+	@mkdir -p $(HANDOFF_WORK)
+	@if tclsh flow/handoff/sdc_check.tcl tests/cases/handoff_sdc_sourced.sdc > $(HANDOFF_WORK)/sdc_bad.log 2>&1; then \
+		cat $(HANDOFF_WORK)/sdc_bad.log; echo "sdc_check passed tests/cases/handoff_sdc_sourced.sdc"; exit 1; fi; \
+	cat $(HANDOFF_WORK)/sdc_bad.log; \
+	grep -q '^FAIL sdc_check .*sources a file' $(HANDOFF_WORK)/sdc_bad.log && \
+	grep -q '^FAIL sdc_check .*holds a variable' $(HANDOFF_WORK)/sdc_bad.log && \
+	echo "sdc_check failed on tests/cases/handoff_sdc_sourced.sdc, as it must"
+
+# sizes and hashes, the runs and the commit
+handoff-manifest:
+	tclsh flow/handoff/manifest.tcl $(HANDOFF) \
+		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TILE) \
+		ascoli_mlsd=$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TOP)

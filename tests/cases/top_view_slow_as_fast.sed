@@ -1,0 +1,1 @@
+s/^library (ascoli_mlsd_slow)/library (ascoli_mlsd_fast)/
