@@ -55,3 +55,17 @@ signoff-tile-leakage: signoff-tile tile-leakage-views
 
 signoff-top-leakage: signoff-top signoff-tile-leakage top-leakage
 	signoff run signoff/ascoli_mlsd_leakage.toml -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd_leakage
+
+# the own checks that a Vt swap can move, on the recovered databases
+LEAKAGE_CHECK_VARS = CHECK_DIR=build/checks_leakage CHECK_TILE_RESULTS=$(TILE_LEAKAGE_RESULTS) \
+	CHECK_TOP_RESULTS=$(TOP_LEAKAGE_RESULTS) CHECK_SIGNOFF_TILE=build/signoff/mlsd_tile_leakage \
+	CHECK_SIGNOFF_TOP=build/signoff/ascoli_mlsd_leakage
+
+.PHONY: checks-leakage
+checks-leakage:
+	$(MAKE) --no-print-directory -k check-vt check-flat-timing check-clock-tree $(LEAKAGE_CHECK_VARS)
+
+# the hand-off is written from the recovered levels
+HANDOFF_LEAKAGE_VARS = HANDOFF_TILE_RESULTS=$(TILE_LEAKAGE_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_LEAKAGE_VIEWS) \
+	HANDOFF_TOP_RESULTS=$(TOP_LEAKAGE_RESULTS) HANDOFF_SIGNOFF_TILE=build/signoff/mlsd_tile_leakage \
+	HANDOFF_SIGNOFF_TOP=build/signoff/ascoli_mlsd_leakage

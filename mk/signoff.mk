@@ -11,14 +11,15 @@ SIGNOFF_TILE_CORES ?= $(SIGNOFF_CORES)
 # Run without -j: the tile's views do not wait for its final stage, and the
 # flow's own steps, called by name, race under it (the tile's synthesis read
 # its canonical netlist before it was written). The checks and the hand-off
-# wait for both levels.
+# wait for both levels and their leakage recovery (mk/leakage.mk).
 signoff: signoff-checks signoff-handoff
 
-signoff-checks: signoff-tile signoff-top
+signoff-checks: signoff-tile signoff-top signoff-leakage
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-leakage
 
-signoff-handoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory handoff
+signoff-handoff: signoff-tile signoff-top signoff-leakage
+	$(MAKE) --no-print-directory handoff $(HANDOFF_LEAKAGE_VARS)
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_TILE_CORES) --out build/signoff/mlsd_tile

@@ -17,6 +17,18 @@ ascoli_mlsd,setup_slack_ns,0.025747
 ascoli_mlsd,synth_cells,26750
 ascoli_mlsd,timed_endpoints,20888
 ascoli_mlsd,wire_length_um,695643
+ascoli_mlsd-leakage,cell_area_um2,4687.27
+ascoli_mlsd-leakage,core_area_um2,214255
+ascoli_mlsd-leakage,die_area_um2,220469
+ascoli_mlsd-leakage,excepted_endpoints,0
+ascoli_mlsd-leakage,exceptions,2
+ascoli_mlsd-leakage,hold_slack_ns,0.012353
+ascoli_mlsd-leakage,period_ns,0.9033
+ascoli_mlsd-leakage,power_mw,401.878
+ascoli_mlsd-leakage,setup_slack_ns,0.01107
+ascoli_mlsd-leakage,synth_cells,26750
+ascoli_mlsd-leakage,timed_endpoints,20888
+ascoli_mlsd-leakage,wire_length_um,695804
 mlsd_tile,cell_area_um2,5534.13
 mlsd_tile,core_area_um2,9526.22
 mlsd_tile,die_area_um2,9974.35
