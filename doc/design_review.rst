@@ -1,7 +1,7 @@
 Ascoli-MLSD design review
 =========================
 
-The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis.
+The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis. C1 to C7 are the faults that the review of the first full pass to sign-off found in the flow, the own checks and the records, and C8 covers the leakage recovery's guards.
 
 The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. R11 is measured on the routed top, where M4 at the middle of the spine (55%) is above the 40% aim.
 
@@ -114,3 +114,43 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - moderate
      - ``OVERLAP`` is set to 4 by the rule of the specification, which gives ``W`` = 14 and a latency limit of 23 cycles.
      - ``gaps`` (21 and 22 cycles). Sign-off of the tile at ``OVERLAP`` = 4 (SIGNOFF PASS ``mlsd_tile``, 26 checks).
+   * - C1
+     - Flat timing in ``shift`` at the slow corner missed hold by 17.2 ps from ``scan_en`` into the ``SE`` pins of three AXI registers (fifth pass). The AXI root had been balanced to the core flops on placement estimates (474.3 against 475.5 ps) and came out 29 ps later once routed (455.9 against 426.6 ps), and the ECO's hold pass read only the fast corner, so a miss that only the slow corner had went unseen by it.
+     - serious
+     - The AXI root's chain is ``BUFx2_ASAP7_75t_L`` and is aimed 28.1 ps below the core flops at the tree stage, the shift the fifth pass measured from the tree to routing (``balance_axi_root`` in ``flow/ascoli_mlsd/clock_balance.tcl``). The ECO trims the chain by Vt swaps on the routed extraction until the AXI flops' mean arrival lies within 3 ps of the core flops' (``eco_balance_axi_root``). Its setup and hold passes read both corners in both modes with ``scan_en`` free, and it ends with a warning (FLW-0938) and the paths of any negative slack left, so that such a miss is named in its log.
+     - Clean rebuild of 94fd0a1 (run record "Clean rebuild"): the AXI flops came out 2.8 ps ahead of the core flops at SS on the routed top, the ECO's slow-corner hold is +22.0 ps, FLW-0938 names the three fast-corner paths left against the flow's tighter stream input delay, and ``make check-flat-timing`` passes in ``shift`` at SS with hold +15.0 ps (-17.2 ps on the fifth pass).
+   * - C2
+     - The flat timing check read the extraction of a stopped sign-off run of the same database, not that of the run it reported beside.
+     - moderate
+     - Every own timing and clock check reads ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of the sign-off run of its level (``build/signoff/mlsd_tile``, ``build/signoff/ascoli_mlsd``), and fails where a file is missing or older than the level's ``6_final.odb``.
+     - ``make check-fresh-bad`` fails on a missing and on an older extraction. In the clean rebuild the timing and clock checks read the netlists and extraction of that build's sign-off runs.
+   * - C3
+     - The flow guards FLW-0933 (no tile input got a transition limit) and FLW-0935 (no pin parsed from the slew report) had never been seen to fail.
+     - moderate
+     - Each guard's parser lives in a procedure of its own (``flow/mlsd_tile/liberty_limits.tcl``, ``flow/common/slew_report.tcl``), which ``scripts/flow_guard_case.tcl`` runs on bad inputs in ``tests/cases/``: a Liberty file with quoted pin directions, one with the tile's pins, a slew report, and one whose lines are split.
+     - ``make check-flow-guards-bad`` (in ``make checks-bad``): FLW-0933 and FLW-0935 stop on the bad inputs, and the good inputs pass.
+   * - C4
+     - The top's one surviving mutant (``period_count`` without its core reset) was said to change no output on the strength of a proof kept outside the repository.
+     - moderate
+     - ``scripts/tap_adapt_equiv.sby`` proves by k-induction, from a start of zeros, that the arm control and the tap adaptation with and without the mutant give the same outputs; ``tests/cases/tap_base_no_core_reset.patch``, a mutant that keeps the working tap through a core reset, makes the same proof fail. The design and the draw are unchanged. The tile's mutants are 30 of 30 under the installed sign-off.
+     - ``make check-period-count-proof`` (in ``make checks``) and ``check-period-count-proof-bad`` (in ``make checks-bad``), the first passed in the clean rebuild's ``make checks``.
+   * - C5
+     - The design-time checks that chose the top's grid in the third pass were not committed, and runs/ and the specification rested claims on them.
+     - minor
+     - ``scripts/top_grid.tcl`` checks the grid on the floorplan database: pads over two M9 straps of their net, the M6 landings of the stacks, and the drop from the feed points with only the tiles' current drawn. Claims that rested on scripts not kept were taken out of the run record "Top third pass".
+     - ``make check-top-grid`` (0.57% and 0.50% on the grid in use) and ``check-top-grid-bad`` (M9 straps at a 4 um offset: pads over one strap, 1.38%).
+   * - C6
+     - The README's picture was the placed top, and the routed picture showed only the M8 and M9 straps.
+     - minor
+     - ``flow/ascoli_mlsd/image.tcl`` draws the routed top and tile without the supply nets. The routed top heads the README, and the tile's routed picture is in ``runs/images/``.
+     - ``make top-final-image``, on the earlier clean build of 788277b, whose flow figures equal those of the clean rebuild at every stage.
+   * - C7
+     - The flow's final report read hold -11.4 ps against its own, tighter constraints, and the run table did not show how far the flow's view lay from sign-off's.
+     - minor
+     - The flow keeps its tighter constraints (``scan_en`` free, stream inputs 30 ps tighter at hold). The run table gives, for the tile and the top, the flow's figure and sign-off's side by side at each stage both report.
+     - runs/ table "Flow against sign-off".
+   * - C8
+     - A leakage recovery by Vt swaps after closure could spend the slack that flat timing and the top's reading of the tile's views need, since each level's own timing is not the whole of it.
+     - moderate
+     - The recovery keeps every endpoint at or above a guard derived in the specification (Vt mix, "Leakage recovery") from the measured gap between flat timing and each level's own view and from the router's spread: 5 ps in the tile, 11 ps in the top, and 14 ps of setup at each tile port in its slow view. An endpoint already under its guard keeps its own slack. The clock network and the tile's port cells are left as they are, and every swap that breaks a guard is undone.
+     - ``signoff run`` of ``mlsd_tile-leakage`` and ``ascoli_mlsd-leakage`` (run record "Leakage recovery on the closed databases"): the tile signs off with setup +5.2 ps; the top passes every check but ``record``, with setup +11.1 ps; ``make checks-leakage`` passes.

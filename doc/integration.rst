@@ -92,44 +92,77 @@ Power
 
 The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. The block's power will be measured on the testbench's workload at the core clock. One tile takes 23.6 mW at the typical corner on that workload, and the top has not been measured.
 
+Vt mix
+------
+
+The mix is counted by ``make check-vt`` over each partition's standard cells, without fill, tap and decap cells and the tiles. The recovered databases are those of the leakage recovery (run record "Leakage recovery on the closed databases").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+   * - Tile, closed
+     - 42,883
+     - 1.5%
+     - 4.7%
+     - 93.8%
+   * - Tile, recovered
+     - 42,883
+     - 1.4%
+     - 0.9%
+     - 97.7%
+   * - Top's own cells, closed
+     - 36,466
+     - 4.1%
+     - 20.0%
+     - 75.9%
+   * - Top's own cells, recovered
+     - 36,466
+     - 2.2%
+     - 4.3%
+     - 93.4%
+
 Hand-off views
 --------------
 
-The Makefile is to build the following views from a clean checkout.
+``make handoff`` writes the views into ``build/handoff/``, one folder for each level, with a manifest of each file's size and SHA-256 and of the runs and commit that built it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Variants
+     - ``ascoli_mlsd``
+     - ``mlsd_tile``
    * - GDS
-     - ``ascoli_mlsd``, with the tiles merged in
-     - one
+     - the tile's layout merged in, checked shape for shape against the tile's own GDS
+     - yes
    * - LEF abstract
-     - ``ascoli_mlsd``
-     - one
-   * - Liberty timing model
-     - ``ascoli_mlsd``
-     - one for each corner (SS, TT, FF)
-   * - Netlist
-     - ``ascoli_mlsd`` and ``mlsd_tile``, final
-     - one
-   * - SPEF
-     - ``ascoli_mlsd`` and ``mlsd_tile``
-     - ASAP7 has one RC set
-   * - SDC
-     - ``ascoli_mlsd``
-     - one for each mode (``func``, ``shift``)
+     - pins, obstructions on every layer, VDD and VSS on the M9 straps
+     - yes
+   * - Liberty, slow, typical and fast
+     - each corner written in a session of its own, from constraints without a driving cell
+     - yes
+   * - Netlist and SPEF
+     - sign-off's final netlist and extraction
+     - yes
+   * - SDC, ``func`` and ``shift``
+     - written by the timer, with the port delays as numbers
+     - yes
 
-The Liberty model holds the arcs at the block's ports only. Timing inside the block is signed off at block level, and the netlists and SPEF serve a flat timing run of the chip.
+ASAP7 has one set of RC rules, so sign-off's slow and fast extractions are the same file, and one SPEF is handed off for each level. The step stops if the two ever differ.
+
+The top's Liberty views hold the arcs at the block's ports only. ``make check-top-view`` times a netlist with one instance of each view under the top's ``func`` constraints and compares every port's slack with flat timing of the two netlists and their extraction. On the clean rebuild of 94fd0a1 the views were optimistic by at most 51.4 ps at setup (``s_axil_araddr[7]``) and 142.1 ps at hold (``s_axil_arready``), both at the slow corner. The check fails beyond 65 ps and 155 ps. The hold figure is large because a timing model gives each output one clock-to-output arc, taken from its latest path, so an output with a short early path reads late in the view. Hold at the block's outputs must therefore be closed with flat timing of the netlists and SPEF, not with the Liberty view. There is no view of ``shift`` mode.
 
 Open
 ----
 
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
-- The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is to join the block's limits now that RTL freeze is declared.
+- The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is a goal of the block's limits.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- Both levels sign off: the tile (27 checks) and the top (run record "Top fifth pass", variant ``base_eco``, 29 checks; setup +25.7 ps, hold +12.2 ps at FF, IR drop 1.10% VDD and 1.07% VSS). RTL freeze is declared on commit 04ba166. Flat timing across the hierarchy passes in ``func`` at both corners and in ``shift`` at the fast corner; in ``shift`` at the slow corner, ``scan_en`` reaches three AXI registers' scan enables 17.2 ps too early for hold, a path that sign-off, holding ``scan_en`` in both modes, does not time.
+- Both levels sign off from one clean build of commit 94fd0a1 (run record "Clean rebuild"): the tile with 27 checks, and the top (variant ``base_eco``) with 29 checks, setup +25.3 ps and hold +12.4 ps at FF, IR drop 1.31% VDD and 1.04% VSS. The leakage recovery's sign-off of each level is in its own run record. RTL freeze is declared on commit 04ba166.
 - The tile's Liberty views hold every signal input to a 150 ps transition, which the top must meet. The slow view is written at that transition and the typical and fast views with a ``BUFx4`` driver, so each view's scalar input constraints are safe for the check it sets (setup at SS, hold at TT and FF); the slow view's hold constraints are not, and flat timing checks them.
 - The top's mutation score is 30 of 30 and 19 of 20 in control. The survivor, ``period_count`` without its core reset, is proved to change no output. The tile's score is 30 of 30.

@@ -478,7 +478,7 @@ The top's flops and the AXI flops are balanced to the tile flops. At the budget 
      - ``make check-clock-tree``, tile alone
      - 20.1 ps (13.0 ps at the fast corner)
 
-The tree builder balances each clock alone. It puts the 16 tile clock pins on a tree of their own, two to a leaf buffer (``-macro_clustering_size 2``): with its own grouping of four to a leaf, up to 127 um from each pin, the tiles' clock gates saw 143 to 230 ps of clock slew at SS in flat timing, against 49 ps in the tile's own sign-off; with two, 62 to 85 ps (run record "Top fifth pass"). Its leaves pair neighbouring tiles of a row, not a column's two tiles as the trunk above describes. A register more than 55 um from its leaf buffer is moved to the nearest leaf of its tree. The tree builder clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds SLVT buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops reaches that of the top's core flops at the slow corner.
+The tree builder balances each clock alone. It puts the 16 tile clock pins on a tree of their own, two to a leaf buffer (``-macro_clustering_size 2``): with its own grouping of four to a leaf, up to 127 um from each pin, the tiles' clock gates saw 143 to 230 ps of clock slew at SS in flat timing, against 49 ps in the tile's own sign-off; with two, 62 to 85 ps (run record "Top fifth pass"). Its leaves pair neighbouring tiles of a row, not a column's two tiles as the trunk above describes. A register more than 55 um from its leaf buffer is moved to the nearest leaf of its tree. The tree builder clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds ``BUFx2_ASAP7_75t_L`` buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops at the slow corner lies 28.1 ps below that of the top's core flops. The offset is the shift that routing gave the fifth pass, whose chain had been balanced to the core flops at the tree stage (AXI 475.5 ps against core 474.3 ps) and came out 29.3 ps late on the routed database (455.9 ps against 426.6 ps). The scripted ECO then trims the chain on the routed extraction. It swaps the chain's buffers one flavour at a time, faster where the AXI flops are late and slower where they are early, until their mean arrival lies within 3 ps of the core flops' (``ECO_AXI_TOLERANCE``), and it reports the figures before and after.
 
 .. list-table:: Clock trees of the routed top (variant ``spine``, slow corner)
    :header-rows: 1
@@ -673,4 +673,40 @@ Synthesis maps to RVT alone, and LVT and SLVT cells come only from repair and th
      - 40,244
      - 93.8%
 
-The planned leakage recovery after routing is not in the flow, because the tile meets the mix without it. Should it be added, a swap to a higher threshold in the same footprint must be kept only if the worst setup and hold slack of each mode and corner stay where they were. The top's mix is counted once the top is routed, and both levels must sign off with it met.
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The channel card's thermal budget pays for leakage at the hot corner, so after closure each level's routed database goes through a recovery that moves cells to a slower flavour of the same base cell (SLVT to LVT, LVT to RVT, and an SLVT cell that went to LVT on to RVT in a second round). A swap keeps the footprint, the pins and every wire, so the closed database's extraction stays valid, and only a new GDS is written. ``flow/common/leakage.tcl`` does the swaps, and ``mk/leakage.mk`` runs it on a copy of the closed database, tile first. The tile's views are then written again from the recovered tile, and the top's recovery and sign-off read them.
+
+Candidates and order:
+
+- every standard cell with a slower flavour of the same base cell, except the clock network: clock buffers, clock gates and every cell with a pin on a clock net, which leaves the registers and the tree as they were;
+- in the tile, the cells on a port's net keep their flavour, because the top times through their drive and pin capacitance as well as their delay;
+- candidates are taken in order of leakage saved at the slow corner per ps that the swap adds to the cell's slowest arc (at least 0.1 ps), in batches of 100. A cell whose worst setup slack less that added delay is under the setup guard is skipped.
+
+Guards, timed by the flow's timer at the slow and fast corners on the closed database's extraction, with the flow's constraints (``scan_en`` free):
+
+- the setup and hold slack of every endpoint stay at or above the level's guard. An endpoint already under its guard before recovery keeps its own slack as its floor (0 if it was positive), so that paths sign-off does not time set no floor for the others;
+- no pin comes within 5% of its slew limit at the slow corner, and a pin that was already there gets no slower;
+- in the tile, each port's setup slack, timed with the 150 ps input transition of the tile's slow view, falls by at most the port guard;
+- the swaps to blame for a broken guard are undone and not tried again.
+
+The guards come from figures measured before the recovery's first run:
+
+.. list-table:: Recovery guards
+   :header-rows: 1
+
+   * - Level
+     - Guard
+     - Derivation
+   * - Tile
+     - setup 5 ps, hold 5 ps
+     - Flat timing against the tile's own sign-off at the worst endpoints: 0.0 ps at setup (+9.8 against +9.8) and at hold (+9.0 against +9.0 at the fast corner), run record "Top fifth pass". The flow's timer against sign-off at the tile's worst hold endpoint: 0.8 ps (+8.2 against +9.0 at the fast corner, clean rebuild of 788277b). The router's spread at a pinned eight threads: none (two builds gave the same routed tile). These terms sum to 0.8 ps, but they were measured at the worst endpoints only, and flat timing clocks the tile's gate with 61.9 to 85.2 ps of slew where the tile's own timing has 40 ps, which has not been measured per endpoint. The guard is set at 5 ps to cover that, and flat timing after recovery checks it.
+   * - Tile ports
+     - setup 14 ps
+     - The top's worst setup slack at sign-off, +25.3 ps (clean rebuild of 788277b), less the top's setup guard. The shift applies to the tile's slow view, whose arcs the top's paths through the tile's ports read.
+   * - Top
+     - setup 11 ps, hold 11 ps
+     - Flat timing read a tile's scan input 10.2 ps worse at hold than the top's view (run record "Top fifth pass": -0.2 ps flat where the ECO had left +10 ps). The router's spread between two builds of the same flow at twelve threads (the clean rebuilds of 788277b and 94fd0a1): none, since every stage from placement to the ECO gave the same figures in both (after the ECO, setup +25.3 ps and hold -3.5 ps at the fast corner in the flow's own view). The setup gap at the top's ports was not measured apart, and the hold gap, whose cause (the tile input's slew and clock arrival in flat timing) moves setup as well, is taken for it. Both sums round up to 11 ps.
+
+Each level's recovery is signed off by a configuration of its own (``signoff/mlsd_tile_leakage.toml``, ``signoff/ascoli_mlsd_leakage.toml``) with the same locked limits, a ``[frozen]`` table whose start is the closed database (logic, placement, pins, pin order, outline and clock tree kept), and a goal on ``leakage_power_mw`` below the closed database's figure. Insertion delay and skew over all flops, flat timing in both modes at both corners and the Vt mix are measured again on the recovered databases by ``make checks``.

@@ -360,5 +360,180 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 0
      - 35,945
      - 4,649.6
+   * - Clean rebuild of 94fd0a1 (``runs/clean_rebuild.rst``), 8 threads
+     - tile
+     - placement
+     - -12.2
+     - 
+     - +19.1
+     - 
+     - 
+     - 
+     - 
+   * - Clean rebuild
+     - tile
+     - clock tree, after repair
+     - +4.3
+     - 
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+   * - Clean rebuild
+     - tile
+     - global route, after repair
+     - -7.8
+     - 
+     - +10.2
+     - 0
+     - 
+     - 
+     - 
+   * - Clean rebuild
+     - tile
+     - final report, flow's extraction
+     - -2.8 (``scan_en``; register to register +9.8)
+     - -29.5
+     - +8.2 (fast)
+     - 
+     - 0 (router, seven iterations)
+     - 
+     - 
+   * - Clean rebuild, sign-off (SIGNOFF PASS, 27 checks)
+     - tile
+     - GDS
+     - +9.8
+     - 0
+     - +9.0 (fast)
+     - 
+     - 0
+     - 42,883
+     - 5,534.1
+   * - Clean rebuild, 12 threads
+     - top
+     - placement
+     - -0.5
+     - 
+     - +21.4
+     - 
+     - 
+     - 
+     - 
+   * - Clean rebuild
+     - top
+     - clock tree, after repair
+     - +29.7
+     - 0
+     - +20.0 (fast)
+     - 
+     - 
+     - 
+     - 
+   * - Clean rebuild
+     - top
+     - global route, after repair
+     - +40.0
+     - 0
+     - +19.8 (fast)
+     - 0
+     - 
+     - 36,466
+     - 
+   * - Clean rebuild
+     - top
+     - final report, flow's extraction
+     - +4.4
+     - 0
+     - -5.0 (fast, flow constraints: stream inputs 30 ps tighter)
+     - 
+     - 0 (router, six iterations)
+     - 
+     - 
+   * - Clean rebuild, ECO (``base_eco``)
+     - top
+     - ECO, flow's extraction
+     - +25.3
+     - 0
+     - -3.5 (fast, flow constraints)
+     - 
+     - 
+     - 
+     - 
+   * - Clean rebuild, ``base_eco`` sign-off (SIGNOFF PASS, 29 checks)
+     - top
+     - GDS
+     - +25.3
+     - 0
+     - +12.4 (fast)
+     - 
+     - 0
+     - 36,466
+     - 4,687.3
+   * - Tile leakage recovery (``runs/leakage_recovery.rst``), sign-off (SIGNOFF PASS, 28 checks)
+     - tile
+     - GDS
+     - +5.2
+     - 0
+     - +9.0 (fast)
+     - 
+     - 0
+     - 42,883
+     - 5,534.1
+   * - Top leakage recovery (``base_leakage``), sign-off (SIGNOFF FAIL: ``record`` alone)
+     - top
+     - GDS
+     - +11.1
+     - 0
+     - +12.4 (fast)
+     - 
+     - 0
+     - 36,466
+     - 4,687.3
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass`` and ``top_fifth_pass``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass``, ``top_fifth_pass``, ``clean_rebuild`` and ``leakage_recovery``.
+
+Flow against sign-off
+---------------------
+
+Sign-off judges slack only on a routed database, so the flow's figure and sign-off's stand side by side at the final stage of each level. The flow's constraints differ from sign-off's in two ways: ``scan_en`` is left free, so that shift paths get hold repair, and the stream inputs are repaired at hold against a minimum input delay 30 ps below the specification's. The figures are from the clean rebuild of 94fd0a1 and the recovery that followed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup, flow (slow)
+     - Setup, sign-off (SS)
+     - Hold, flow (fast)
+     - Hold, sign-off (FF)
+     - Cause of the difference
+   * - Tile, final report
+     - -2.8 ps
+     - +9.8 ps
+     - +8.2 ps
+     - +9.0 ps
+     - The flow's worst setup path starts at ``scan_en``, which sign-off holds. Its worst register-to-register path reads +9.8 ps, as sign-off does. Hold differs by the two extractions.
+   * - Top, final report (``base``)
+     - +4.4 ps
+     - not run
+     - -5.0 ps
+     - not run
+     - Sign-off was run on the ECO's database only.
+   * - Top, after the ECO (``base_eco``)
+     - +25.3 ps
+     - +25.3 ps
+     - -3.5 ps
+     - +12.4 ps
+     - The flow's three hold misses are on ``s_axis_tdata`` against its minimum input delay, which sign-off's is 30 ps above. Sign-off's worst hold is a scan path, ``u_pattern_match.group_match[157]`` into ``group_match[172]/SI``.
+   * - Tile, after recovery
+     - -26.9 ps
+     - +5.2 ps
+     - +9.0 ps
+     - +9.0 ps
+     - The recovery times the ports with the slow view's 150 ps input edge, where sign-off drives them with a ``BUFx4``; its worst endpoint was at -27.1 ps before and kept that as its floor.
+   * - Top, after recovery
+     - +11.1 ps
+     - +11.1 ps
+     - -3.5 ps
+     - +12.4 ps
+     - As after the ECO.

@@ -17,12 +17,18 @@ ascoli_mlsd,setup_slack_ns,0.025747
 ascoli_mlsd,synth_cells,26750
 ascoli_mlsd,timed_endpoints,20888
 ascoli_mlsd,wire_length_um,695643
+ascoli_mlsd-leakage,bench_latency_cycles,22
+ascoli_mlsd-leakage,bench_overlap,4
+ascoli_mlsd-leakage,bench_steady_from_ns,97
+ascoli_mlsd-leakage,bench_steady_to_ns,1023
+ascoli_mlsd-leakage,bench_symbols_per_cycle,96
 ascoli_mlsd-leakage,cell_area_um2,4687.27
 ascoli_mlsd-leakage,core_area_um2,214255
 ascoli_mlsd-leakage,die_area_um2,220469
 ascoli_mlsd-leakage,excepted_endpoints,0
 ascoli_mlsd-leakage,exceptions,2
 ascoli_mlsd-leakage,hold_slack_ns,0.012353
+ascoli_mlsd-leakage,latency_beyond_overlap,14
 ascoli_mlsd-leakage,period_ns,0.9033
 ascoli_mlsd-leakage,power_mw,401.878
 ascoli_mlsd-leakage,setup_slack_ns,0.01107

@@ -49,7 +49,7 @@ names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every transfer is answered OKAY: unlisted addresses read as 0 and ignore writes"
 
 # The closed top's own cells leak 0.04503 mW (typical corner, workload, base_eco).
-# The bound is that figure until the first recovery of the top is measured.
+# Its first recovery under the specification's guards came to 0.02530 mW.
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0450
