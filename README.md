@@ -46,7 +46,7 @@ The top's one surviving mutant, `period_count` without its core reset (`rtl/tap_
 | `model/` | bit-exact reference model (SystemVerilog package and a cycle-accurate port-level model) |
 | `tb/` | self-checking testbenches of the top and the tile, and the four-state Icarus bench |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) and for the flow |
-| `flow/` | ORFS settings and hooks: floorplan, pins, power grid, scan swap and stitch, clock balance, views, ECO |
+| `flow/` | ORFS settings and hooks: floorplan, pins, power grid, scan swap and stitch, clock balance, views, ECO, leakage recovery, hand-off views |
 | `scripts/` | the project's own checks: four-state run, scan shift, Vt mix, flat timing, clock tree, floorplans, trellis stages, feed points, top grid, top drop |
 | `signoff/` | sign-off configurations, the locked limits, the generated feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
