@@ -153,7 +153,7 @@ Hand-off views
      - written by the timer, with the port delays as numbers
      - yes
 
-ASAP7 has one set of RC rules, so sign-off's slow and fast extractions are the same file, and one SPEF is handed off for each level. The step stops if the two ever differ.
+Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is sign-off's SS extraction and ``_rc_min.spef`` its FF extraction. ASAP7 has one set of RC rules, so the two files are expected to be equal, and the step prints whether they are. The top's fast view and the fast corner of ``check-top-view`` read the minimum-RC file, the others the maximum-RC file.
 
 The top's Liberty views hold the arcs at the block's ports only. ``make check-top-view`` times a netlist with one instance of each view under the top's ``func`` constraints and compares every port's slack with flat timing of the two netlists and their extraction. On the clean rebuild of 94fd0a1 the views were optimistic by at most 51.4 ps at setup (``s_axil_araddr[7]``) and 142.1 ps at hold (``s_axil_arready``), both at the slow corner. The check fails beyond 65 ps and 155 ps. The hold figure is large because a timing model gives each output one clock-to-output arc, taken from its latest path, so an output with a short early path reads late in the view. Hold at the block's outputs must therefore be closed with flat timing of the netlists and SPEF, not with the Liberty view. There is no view of ``shift`` mode.
 

@@ -16,14 +16,16 @@ HANDOFF_TOP := $(HANDOFF)/ascoli_mlsd
 HANDOFF_KIT_LIBS = $(call TILE_LIBS,$(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TC_NLDM)))
 HANDOFF_TOP_LIBS = $(call HANDOFF_KIT_LIBS,$(1)) $(HANDOFF_TILE_VIEWS)/mlsd_tile_$(1).lib
 
-# Sign-off extracts every corner with the kit's one set of rules (asap7 ships
-# a single rcx_patterns.rules), so its SS and FF parasitics, which it times as
-# maximum and minimum RC, are the same extraction. The hand-off keeps one file
-# and stops if they ever differ.
+# SPEF at both extraction corners: sign-off's SS extraction as maximum RC and
+# its FF extraction as minimum RC. The kit ships one set of RC rules (asap7's
+# single rcx_patterns.rules), so the two files are expected to be equal; the
+# step says whether they are, and the manifest lists both.
 define handoff_parasitics
-	@cmp -s $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef || \
-		{ echo "FAIL handoff $(2): $(1)/parasitics/SS.spef and FF.spef differ, so the kit's single RC no longer holds"; exit 1; }
-	cp $(1)/parasitics/SS.spef $(3)/$(2)_rc_nominal.spef
+	cp $(1)/parasitics/SS.spef $(3)/$(2)_rc_max.spef
+	cp $(1)/parasitics/FF.spef $(3)/$(2)_rc_min.spef
+	@if cmp -s $(3)/$(2)_rc_max.spef $(3)/$(2)_rc_min.spef; then \
+		echo "handoff $(2): rc_max and rc_min SPEF are equal (one set of RC rules)"; \
+	else echo "handoff $(2): rc_max and rc_min SPEF differ"; fi
 endef
 
 # self-contained SDC of each mode, read by the timer on the routed database
@@ -65,7 +67,7 @@ handoff-tile:
 # timing model of one corner, in a session of its own
 define top_view
 	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) \
-	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef \
+	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(if $(filter fast,$(1)),FF,SS).spef \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/$(1).log \
 		flow/handoff/views.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(1).log; exit 1; }
 	@grep FLW-0940 $(HANDOFF_WORK)/views/$(1).log
@@ -105,15 +107,18 @@ VIEW_SETUP_TOLERANCE ?= 65
 VIEW_HOLD_TOLERANCE ?= 155
 VIEW_CORNERS ?= slow typical fast
 VIEW_WORK := $(HANDOFF_WORK)/top_view
-VIEW_FLAT_INPUTS = $(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v $(HANDOFF_TOP)/ascoli_mlsd_rc_nominal.spef \
-	$(HANDOFF_TILE)/mlsd_tile_rc_nominal.spef constraints/ascoli_mlsd_func.sdc constraints/ascoli_mlsd_clocks.sdc \
+# the extraction of a corner: minimum RC at fast, maximum RC at slow and typical
+VIEW_RC = $(if $(filter fast,$(1)),rc_min,rc_max)
+VIEW_FLAT_INPUTS = $(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v \
+	$(foreach rc,rc_max rc_min,$(HANDOFF_TOP)/ascoli_mlsd_$(rc).spef $(HANDOFF_TILE)/mlsd_tile_$(rc).spef) \
+	constraints/ascoli_mlsd_func.sdc constraints/ascoli_mlsd_clocks.sdc \
 	constraints/ascoli_mlsd_ports.sdc scripts/flat_session.tcl scripts/check_top_view.tcl
 
 $(VIEW_WORK)/flat_%.txt: $(VIEW_FLAT_INPUTS)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_TABLE=$@ FLAT_DESIGN=ascoli_mlsd FLAT_BLOCK=mlsd_tile FLAT_MODE=func FLAT_CORNER=$* \
 		FLAT_LIBS='$(call HANDOFF_KIT_LIBS,$*)' FLAT_NETLISTS='$(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v' \
-		FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_rc_nominal.spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_rc_nominal.spef \
+		FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_$(call VIEW_RC,$*).spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_$(call VIEW_RC,$*).spef \
 		FLAT_SDC=constraints/ascoli_mlsd_func.sdc FLAT_REPORTS=$(VIEW_WORK)/flat \
 		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEW_WORK)/flat_$*.log; exit 1; }

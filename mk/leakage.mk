@@ -48,13 +48,17 @@ top-leakage: top-eco tile-leakage-views
 		$(call leakage_recovery,$(TOP_ECO_RESULTS),$(TOP_LEAKAGE_RESULTS),$(TOP_LEAKAGE_ORFS),$(TOP_LEAKAGE_GUARDS)))
 
 # sign-off of each recovered level, after the closed level's own
+# The recovered levels are what is released, so their sign-off runs with the
+# release bars, under which nothing may stand open in signoff/pending.
+LEAKAGE_SIGNOFF_FLAGS ?= --release
+
 signoff-leakage: signoff-tile-leakage signoff-top-leakage
 
 signoff-tile-leakage: signoff-tile tile-leakage-views
-	signoff run signoff/mlsd_tile_leakage.toml -j $(SIGNOFF_TILE_CORES) --out build/signoff/mlsd_tile_leakage
+	signoff run signoff/mlsd_tile_leakage.toml $(LEAKAGE_SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_CORES) --out build/signoff/mlsd_tile_leakage
 
 signoff-top-leakage: signoff-top signoff-tile-leakage top-leakage
-	signoff run signoff/ascoli_mlsd_leakage.toml -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd_leakage
+	signoff run signoff/ascoli_mlsd_leakage.toml $(LEAKAGE_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd_leakage
 
 # the own checks that a Vt swap can move, on the recovered databases
 LEAKAGE_CHECK_VARS = CHECK_DIR=build/checks_leakage CHECK_TILE_RESULTS=$(TILE_LEAKAGE_RESULTS) \
