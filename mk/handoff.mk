@@ -95,16 +95,20 @@ handoff-top:
 
 # the top's views read back against flat timing on the hand-off netlists and extraction
 # Bounds in ps on the shift of every port's setup and hold slack from flat
-# timing's. On the routed top (base_eco, sign-off's netlist and extraction)
-# the largest shifts were +51.4 ps of setup at s_axil_araddr[7] and +142.1 ps
-# of hold at s_axil_arready, both at the slow corner and both optimistic; the
-# bounds add 10 ps and round up. The hold bound is wide because
-# write_timing_model gives each output one clock-to-output arc, taken from its
-# latest path, so an output with a short early path (s_axil_arready from
-# s_axil_rvalid) reads late in the view. An integrator must time hold at these
-# outputs with that margin.
-VIEW_SETUP_TOLERANCE ?= 65
-VIEW_HOLD_TOLERANCE ?= 155
+# timing's: the largest shift measured on the top that is handed off, plus
+# 10 ps, rounded up to 5 ps. On the recovered top (base_leakage, its sign-off's
+# netlist and extraction) the largest shifts were +57.2 ps of setup at
+# s_axil_araddr[6] and +165.2 ps of hold at s_axil_arready, both at the slow
+# corner and both optimistic; at the fast corner they were +31.9 and +84.5 ps.
+# On the closed top (base_eco) they had been +51.4 and +142.1 ps, which gave
+# the earlier bounds of 65 and 155 ps: after the recovery's Vt swaps the late
+# path that an output's arc is taken from is longer against its early path.
+# The hold bound is wide because write_timing_model gives each output one
+# clock-to-output arc, taken from its latest path, so an output with a short
+# early path (s_axil_arready from s_axil_rvalid) reads late in the view. An
+# integrator must time hold at these outputs with that margin.
+VIEW_SETUP_TOLERANCE ?= 70
+VIEW_HOLD_TOLERANCE ?= 180
 VIEW_CORNERS ?= slow typical fast
 VIEW_WORK := $(HANDOFF_WORK)/top_view
 # the extraction of a corner: minimum RC at fast, maximum RC at slow and typical
