@@ -34,6 +34,8 @@ Port delays count from the mean clock arrival at the block's port registers, and
 
 The resampler delivers lane ``L`` on ``s_axis_tdata[7L+6:7L]``, lane 0 being the earliest symbol. The pins are in lane order from west to east, and the 84 pins of each group of 12 lanes lie under the column of tiles that decodes them. The resampler's outputs must follow the same order along the edge. ``s_axis_tvalid`` and ``clk`` are at the middle of the south edge. There is no TREADY. Idle cycles are allowed between beats, and beats presented while the core is in reset are dropped.
 
+Each of the four instances is placed unrotated (R0), its south edge abutting the resampler's north edge, so that the stream pins meet the resampler's outputs in lane order. Inside the block the north row of tiles is mirrored (MX), so that every tile's pins face the spine; the block itself is not meant to be mirrored or rotated. A mirrored placement would reverse the lane order along the edge or put the stream pins on the far edge, and none was built or timed.
+
 The acquisition controller lies across the die, and the 450 ps is the chip's share of that path, from the block's pin to the controller's register. ``trig_flag`` is high for one cycle for each trigger, with ``trig_index`` beside it.
 
 Clocks
@@ -85,17 +87,77 @@ The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high. ``scan_e
      - ``s_axil_aclk``
      - every AXI-domain flop
 
-``scan_en`` is at the middle of the north edge. The tile's chain is inserted and shifts cleanly in simulation. The top's chains are not yet stitched, so the total length of chains 0 to 15 and the length of chain 16 are not known yet.
+``scan_en`` is at the middle of the north edge. The chains are stitched by location after global placement. ``make check-scan`` shifts 256 bits through each chain of the routed top in simulation, with the kit's cell models, and reads every bit back at ``scan_out``. The lengths and polarities below are from that check on the release build (run record "Release 1.0"); "inverting" means that the chain holds an odd number of inversions from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Polarity
+   * - 0
+     - 3,328
+     - upright
+   * - 1
+     - 3,155
+     - inverting
+   * - 2
+     - 3,462
+     - upright
+   * - 3
+     - 3,151
+     - inverting
+   * - 4
+     - 3,333
+     - inverting
+   * - 5
+     - 3,211
+     - inverting
+   * - 6
+     - 3,365
+     - inverting
+   * - 7
+     - 3,104
+     - upright
+   * - 8
+     - 3,269
+     - inverting
+   * - 9
+     - 3,140
+     - upright
+   * - 10
+     - 3,298
+     - upright
+   * - 11
+     - 3,096
+     - upright
+   * - 12
+     - 3,184
+     - upright
+   * - 13
+     - 3,017
+     - inverting
+   * - 14
+     - 3,214
+     - upright
+   * - 15
+     - 3,017
+     - inverting
+   * - 16
+     - 293
+     - inverting
+
+The 17 chains hold all 51,637 flops of the block. The longest chain, 3,462 flops, takes 34.6 us to load at 100 MHz.
 
 Power
 -----
 
-The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. The block's power will be measured on the testbench's workload at the core clock. One tile takes 23.6 mW at the typical corner on that workload, and the top has not been measured.
+The block's supply pins are its top straps on M8 and M9, which the chip's grid must reach. The static IR-drop limit of 3% per rail is spent inside the block, 1% in the tiles and 2% in the top, counted from the block's supply pins. The drop in the chip's grid down to those pins is not part of it. At release 1.0 (the recovered levels, run record "Release 1.0"), sign-off's power check gives 401.9 mW for the block at the typical corner (0.7 V) on the testbench's workload at the core clock, the 16 tiles included, of which one tile takes 23.67 mW. That is a mean supply current of 574 mA for each instance and 2.30 A for the chip's four. The bump array over the block has 17 x 8 pads, 68 of each rail, so a VDD bump carries 8.4 mA on average. At that power, fed at the points under the pads, sign-off's static drop is 1.30% on VDD (9.09 mV, worst at a register of ``u_stream_window``) and 1.04% on VSS (7.26 mV), against the top's 2%, and 0.46% (3.21 mV) inside a tile, against its 1%. Leakage at SS and 100 C is 2,843 uW for the block after recovery, 3,223 uW before it.
 
 Vt mix
 ------
 
-The mix is counted by ``make check-vt`` over each partition's standard cells, without fill, tap and decap cells and the tiles. The recovered databases are those of the leakage recovery (run record "Leakage recovery on the closed databases").
+The mix is counted by ``make check-vt`` over each partition's standard cells, without fill, tap and decap cells and the tiles. The figures are from the release run of 3751193 (run record "Release 1.0"), the closed databases by ``make checks`` and the recovered ones, which are the release, by ``make checks-leakage``. They equal those of the first recovery (run record "Leakage recovery on the closed databases").
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +188,11 @@ The mix is counted by ``make check-vt`` over each partition's standard cells, wi
      - 4.3%
      - 93.4%
 
+Model
+-----
+
+The bit-exact model is the class ``ascoli_mlsd_model`` of the SystemVerilog package ``ascoli_mlsd_model_pkg`` (``model/ascoli_mlsd_model.sv``), built on the tile's model in ``mlsd_model_pkg`` (``model/mlsd_model_pkg.sv``). It is cycle-accurate at the block's ports. A test calls ``step(pins, axi)`` once at each rising edge of ``clk``, with the block's inputs at that edge in a ``port_inputs_t`` and ``axi`` set where the edge is also a rising edge of ``s_axil_aclk``. It then compares ``trig_flag`` and ``trig_index`` and the AXI4-Lite outputs (``awready()``, ``wready()``, ``arready()``, ``bvalid()``, ``rvalid()``, ``rdata()``) with the block's. ``tb/ascoli_mlsd_tb.sv`` does this at every cycle. Its eleven tests and their seeds are listed in ``designs/ascoli_mlsd.json``, and ``signoff run signoff/ascoli_mlsd.toml --only bench`` runs them. The model reads ``OVERLAP`` from ``rtl/mlsd_defs.vh``, as the RTL does.
+
 Hand-off views
 --------------
 
@@ -153,16 +220,21 @@ Hand-off views
      - written by the timer, with the port delays as numbers
      - yes
 
-Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is sign-off's SS extraction and ``_rc_min.spef`` its FF extraction. ASAP7 has one set of RC rules, so the two files are expected to be equal, and the step prints whether they are. The top's fast view and the fast corner of ``check-top-view`` read the minimum-RC file, the others the maximum-RC file.
+Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is sign-off's SS extraction and ``_rc_min.spef`` its FF extraction. ASAP7 has one set of RC rules, so the two files are expected to be equal, and the step prints whether they are. In the release run they were equal at both levels (80,576,210 bytes at the top, 57,003,313 in the tile, with equal SHA-256 in the manifest). The top's fast view and the fast corner of ``check-top-view`` read the minimum-RC file, the others the maximum-RC file.
 
-The top's Liberty views hold the arcs at the block's ports only. ``make check-top-view`` times a netlist with one instance of each view under the top's ``func`` constraints and compares every port's slack with flat timing of the two netlists and their extraction. The views are written from the recovered top. On the recovered databases of the clean rebuild of 94fd0a1 (run record "Leakage recovery on the closed databases", hand-off of commit ea84a5d's scripts), the views were optimistic by at most 57.2 ps at setup (``s_axil_araddr[6]``) and 165.2 ps at hold (``s_axil_arready``), both at the slow corner, and by 31.9 ps and 84.5 ps at the fast corner. The check fails beyond 70 ps at setup and 180 ps at hold: the largest shift plus 10 ps, rounded up to 5 ps. On the closed top the same rule had given 65 ps and 155 ps (largest shifts 51.4 ps and 142.1 ps), and the recovered top's hold shift of 165.2 ps failed that bound; the bound was derived again for the top that is handed off. The hold figure is large because a timing model gives each output one clock-to-output arc, taken from its latest path, so an output with a short early path reads late in the view. Hold at the block's outputs must therefore be closed with flat timing of the netlists and SPEF, not with the Liberty view. There is no view of ``shift`` mode.
+The top's Liberty views hold the arcs at the block's ports only. ``make check-top-view`` times a netlist with one instance of each view under the top's ``func`` constraints and compares every port's slack with flat timing of the two netlists and their extraction. The views are written from the recovered top. In the release run of 3751193 (run record "Release 1.0"), the views were optimistic by at most 57.2 ps at setup (``s_axil_araddr[6]``) and 165.2 ps at hold (``s_axil_arready``), both at the slow corner, and by 31.9 ps and 84.5 ps at the fast corner. The same figures came from the first recovery's databases. The check fails beyond 70 ps at setup and 180 ps at hold: the largest shift plus 10 ps, rounded up to 5 ps. On the closed top the same rule had given 65 ps and 155 ps (largest shifts 51.4 ps and 142.1 ps), and the recovered top's hold shift of 165.2 ps failed that bound; the bound was derived again for the top that is handed off. The hold figure is large because a timing model gives each output one clock-to-output arc, taken from its latest path, so an output with a short early path reads late in the view. Hold at the block's outputs must therefore be closed with flat timing of the netlists and SPEF, not with the Liberty view. There is no view of ``shift`` mode.
 
 Open
 ----
 
+- Release 1.0 is commit 3751193 (run record "Release 1.0"). Both recovered levels gave SIGNOFF PASS with the release bars: the tile (``mlsd_tile-leakage``, 29 checks) with setup +5.2 ps and hold +9.0 ps at FF, and the top (``ascoli_mlsd-leakage``, 31 checks) with setup +11.1 ps and hold +12.4 ps at FF, IR drop 1.30% VDD and 1.04% VSS. Flat timing of the recovered netlists passes in both modes at both corners. RTL freeze is declared on commit 04ba166.
+- At the fast corner the AXI flops are clocked 40.2 ps ahead of the core flops, because the AXI root is balanced at SS only, where they are 2.8 ps apart. Sign-off and flat timing pass with it, and flat hold at FF is +9.0 ps.
+- The top's Liberty views read hold at the outputs up to 165.2 ps optimistic (above); close hold at the block's outputs with flat timing.
+- There is no timing view of ``shift`` mode, and the block was not timed or placed in a chip-level context. A mirrored or rotated placement was not built.
+- The top's GDS holds 12,592 shapes of standard cells twice, because the flow's merge adds the tile's copy of each standard cell to the top's own. The geometry is the same, and sign-off's DRC and LVS pass on it.
+- Sign-off's DRC runs the deck on a sample of windows (456 of 2,278 at the top); the kit has no LVS deck, and sign-off traces the metal to the cells' pins instead.
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
 - The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is a goal of the block's limits.
 - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
-- Both levels sign off from one clean build of commit 94fd0a1 (run record "Clean rebuild"): the tile with 27 checks, and the top (variant ``base_eco``) with 29 checks, setup +25.3 ps and hold +12.4 ps at FF, IR drop 1.31% VDD and 1.04% VSS. The leakage recovery's sign-off of each level is in its own run record. RTL freeze is declared on commit 04ba166.
 - The tile's Liberty views hold every signal input to a 150 ps transition, which the top must meet. The slow view is written at that transition and the typical and fast views with a ``BUFx4`` driver, so each view's scalar input constraints are safe for the check it sets (setup at SS, hold at TT and FF); the slow view's hold constraints are not, and flat timing checks them.
 - The top's mutation score is 30 of 30 and 19 of 20 in control. The survivor, ``period_count`` without its core reset, is proved to change no output. The tile's score is 30 of 30.

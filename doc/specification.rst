@@ -709,4 +709,4 @@ The guards come from figures measured before the recovery's first run:
      - setup 11 ps, hold 11 ps
      - Flat timing read a tile's scan input 10.2 ps worse at hold than the top's view (run record "Top fifth pass": -0.2 ps flat where the ECO had left +10 ps). The router's spread between two builds of the same flow at twelve threads (the clean rebuilds of 788277b and 94fd0a1): none, since every stage from placement to the ECO gave the same figures in both (after the ECO, setup +25.3 ps and hold -3.5 ps at the fast corner in the flow's own view). The setup gap at the top's ports was not measured apart, and the hold gap, whose cause (the tile input's slew and clock arrival in flat timing) moves setup as well, is taken for it. Both sums round up to 11 ps.
 
-Each level's recovery is signed off by a configuration of its own (``signoff/mlsd_tile_leakage.toml``, ``signoff/ascoli_mlsd_leakage.toml``) with the same locked limits, a ``[frozen]`` table whose start is the closed database (logic, placement, pins, pin order, outline and clock tree kept), and a goal on ``leakage_power_mw`` below the closed database's figure. Insertion delay and skew over all flops, flat timing in both modes at both corners and the Vt mix are measured again on the recovered databases by ``make checks``.
+Each level's recovery is signed off by a configuration of its own (``signoff/mlsd_tile_leakage.toml``, ``signoff/ascoli_mlsd_leakage.toml``) with the same locked limits, a ``[frozen]`` table whose start is the closed database (logic, placement, pins, pin order, outline and clock tree kept), and a goal on ``leakage_power_mw`` below the closed database's figure. Insertion delay and skew over all flops, flat timing in both modes at both corners and the Vt mix are measured again on the recovered databases by ``make checks-leakage``.

@@ -155,3 +155,5 @@ Not done or not checked
 - The tile's recovery ran with the slew guard before its change. No tile pin lay within 5% of its limit, so the change does not move it, but the tile was not run again.
 - The scan shift check and the other own checks that a Vt swap cannot move were not run on the recovered databases.
 
+
+The release run of 3751193 (run record "Release 1.0") repeated both recoveries from an empty build, inside the targets of ``make signoff``, with the same figures, and both recovered levels then gave SIGNOFF PASS with ``--release``.

@@ -490,13 +490,53 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 0
      - 36,466
      - 4,687.3
+   * - Release 1.0 (3751193), ``mlsd_tile`` sign-off (SIGNOFF PASS, 28 checks)
+     - tile
+     - GDS
+     - +9.8
+     - 0
+     - +9.0 (fast)
+     - 
+     - 0
+     - 42,883
+     - 5,534.1
+   * - Release 1.0, ``mlsd_tile-leakage`` sign-off with ``--release`` (SIGNOFF PASS, 29 checks)
+     - tile
+     - GDS
+     - +5.2
+     - 0
+     - +9.0 (fast)
+     - 
+     - 0
+     - 42,883
+     - 5,534.1
+   * - Release 1.0, ``ascoli_mlsd`` (``base_eco``) sign-off (SIGNOFF PASS, 30 checks)
+     - top
+     - GDS
+     - +25.3
+     - 0
+     - +12.4 (fast)
+     - 
+     - 0
+     - 36,466
+     - 4,687.3
+   * - Release 1.0, ``ascoli_mlsd-leakage`` sign-off with ``--release`` (SIGNOFF PASS, 31 checks)
+     - top
+     - GDS
+     - +11.1
+     - 0
+     - +12.4 (fast)
+     - 
+     - 0
+     - 36,466
+     - 4,687.3
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass``, ``top_fifth_pass``, ``clean_rebuild`` and ``leakage_recovery``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass``, ``top_fifth_pass``, ``clean_rebuild``, ``leakage_recovery`` and ``release``.
 
 Flow against sign-off
 ---------------------
 
-Sign-off judges slack only on a routed database, so the flow's figure and sign-off's stand side by side at the final stage of each level. The flow's constraints differ from sign-off's in two ways: ``scan_en`` is left free, so that shift paths get hold repair, and the stream inputs are repaired at hold against a minimum input delay 30 ps below the specification's. The figures are from the clean rebuild of 94fd0a1 and the recovery that followed it.
+Sign-off judges slack only on a routed database, so the flow's figure and sign-off's stand side by side at the final stage of each level. The flow's constraints differ from sign-off's in two ways: ``scan_en`` is left free, so that shift paths get hold repair, and the stream inputs are repaired at hold against a minimum input delay 30 ps below the specification's. The figures are from the clean rebuild of 94fd0a1 and the recovery that followed it; the release run of 3751193 gave the same figures at every stage.
 
 .. list-table::
    :header-rows: 1
