@@ -2,7 +2,7 @@
 
 PROJECT_DIR := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 TILE_VARIANT ?= base
 
 export PROJECT_DIR FLOW_HOME

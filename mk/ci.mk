@@ -1,5 +1,5 @@
 # sign-off checks that run on every landing
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 14
 CI_OUT := build/ci
 
 .PHONY: ci-function-tile ci-function-top ci-early-tile ci-early-top

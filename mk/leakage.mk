@@ -2,7 +2,7 @@
 # Each level's recovery works in a variant of its own that starts from a copy of
 # the closed database, which stays as it was for the [frozen] check. The top's
 # recovery, finish and sign-off read the recovered tile's views and GDS.
-LEAKAGE_SCRIPTS := flow/common/leakage.tcl flow/common/slew_report.tcl
+LEAKAGE_SCRIPTS := flow/common/leakage.tcl flow/common/slew_report.tcl flow/common/timing_queries.tcl
 
 TILE_LEAKAGE_VARIANT := $(TILE_VARIANT)_leakage
 TILE_LEAKAGE_RESULTS := $(TILE_WORK)/results/asap7/mlsd_tile/$(TILE_LEAKAGE_VARIANT)

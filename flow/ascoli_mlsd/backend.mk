@@ -1,4 +1,4 @@
-TOP_BACKEND_CORES ?= 10
+TOP_BACKEND_CORES ?= 12
 TOP_TILE_GDS ?= $(PROJECT_DIR)/build/mlsd_tile/results/asap7/mlsd_tile/base/6_final.gds
 
 # The tree builder grouped the 16 tiles' clock pins four to a leaf buffer, up
@@ -66,17 +66,31 @@ TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 # tile's scan input 10 ps worse than the top's view (-0.2 against +9.8 ps).
 # Slew: the driver of a pin within 5% of its limit at SS goes one flavor
 # faster first (the fourth pass signed off two pins at 330 and 324 ps, limit 320).
-# AXI root: its chain's buffers swap flavor until the AXI flops' mean arrival
-# at SS is within 3 ps of the core flops', about one swap's step.
-TOP_ECO_MARGINS ?= ECO_AXI_TOLERANCE=3 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
+# AXI root: the tree stage aimed its SLVT chain (clock_balance.tcl); after the
+# swaps the ECO measures the AXI flops' mean arrival against the core flops'
+# at SS, TT and FF and stops beyond ECO_AXI_BOUND ps (axi_offset.tcl).
+TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 ECO_VT_SETUP_GUARD=10 \
 	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SLEW_SWAP_MARGIN=5 ECO_SETUP_SEQUENCE=vt_extracted
-TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl flow/common/slew_report.tcl
+ECO_AXI_BOUND ?= 10
+TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl flow/common/slew_report.tcl flow/common/timing_queries.tcl \
+	flow/ascoli_mlsd/axi_offset.tcl
+
+# the AXI offset at three corners: $(1) database, $(2) SDC, $(3) extraction, $(4) tile views, $(5) log
+define axi_offset
+	{ AXI_DB=$(1) AXI_SDC=$(2) AXI_SPEF=$(3) AXI_BOUND=$(ECO_AXI_BOUND) AXI_LAYER_RC=$(PROJECT_DIR)/flow/ascoli_mlsd/layer_rc.tcl \
+	AXI_SLOW_LIBS='$(call TILE_LIBS,SLOW) $(4)/mlsd_tile_slow.lib' AXI_TYPICAL_LIBS='$(call TILE_LIBS,TC_NLDM) $(4)/mlsd_tile_typical.lib' \
+	AXI_FAST_LIBS='$(call TILE_LIBS,FAST) $(4)/mlsd_tile_fast.lib' \
+		openroad -no_init -no_splash -threads $(TOP_BACKEND_CORES) -exit -log $(5) flow/ascoli_mlsd/axi_offset.tcl > /dev/null \
+		|| { tail -n 5 $(5); false; }; } && grep '^axi_offset' $(5)
+endef
 
 top-eco: top-final
-	$(call top_staged,eco,$(TOP_STAMPS)/final $(TOP_ECO),$(TOP_ECO_MARGINS),\
+	$(call top_staged,eco,$(TOP_STAMPS)/final $(TOP_ECO),$(TOP_ECO_MARGINS) ECO_AXI_BOUND=$(ECO_AXI_BOUND),\
 		( rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/ && \
 		  rm -f $(TOP_ECO_RESULTS)/6_* && \
 		  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def && \
 		  $(TOP_ECO_ORFS) $(TOP_ECO_MARGINS) ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 			run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+		  $(call axi_offset,$(TOP_ECO_RESULTS)/5_route.odb,$(TOP_ECO_RESULTS)/5_route.sdc,$(TOP_RESULTS)/6_final.spef,$(TOP_TILE_VIEWS),\
+			$(TOP_WORK)/logs/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)/5_6_axi_offset.log) && \
 		  $(TOP_ECO_ORFS) do-finish do-gds ))

@@ -4,22 +4,46 @@
 # and into the tiles. A chain of buffers between the s_axil_aclk pin and the
 # root of its tree brings the mean arrival of the AXI flops to that of the
 # top's core flops, at the slow corner, before timing repair.
-# The chain is LVT, so that the ECO can move the AXI tree either way by Vt
-# swaps once the design is extracted (eco.tcl).
+# The chain is of the core tree's flavour (SLVT, the flavour of CTS_BUF_LIST),
+# so that its delay scales across corners as the tree's buffers do. Release
+# 1.0 built it of LVT buffers and trimmed it by flavour at SS alone, and its
+# AXI flops came out 2.8 ps from the core flops at SS and 40.2 ps ahead at FF.
+# An SLVT chain has no faster flavour to trim with, and a slower one would mix
+# flavours again, so the chain is aimed here, by count and then by the size
+# of its buffers, and the ECO only measures it (axi_offset.tcl).
 
-# mean arrival of each clock's top flops at the slow corner, in ps
-proc clock_means {} {
+# mean arrival of each clock's top flops at a corner, in ps
+proc clock_means {{corner slow}} {
   estimate_parasitics -placement
-  return [list [mean_clock_arrival clk slow] [mean_clock_arrival s_axil_aclk slow]]
+  return [list [mean_clock_arrival clk $corner] [mean_clock_arrival s_axil_aclk $corner]]
 }
 
-# The chain aims offset_ps below the core tree's placement estimate. The fifth
-# pass balanced to 1.2 ps on estimates and its routed tree had the AXI flops
-# 29.3 ps late at SS (455.9 against 426.6 ps, flow extraction), since the core
-# tree's long wires come out faster once routed and the chain's cells don't.
-proc balance_axi_root {buffer_cell {offset_ps 0.0} {tolerance 10.0} {limit 40}} {
+# AXI flops' mean arrival less the aim, at the slow corner
+proc axi_aim_gap {offset_ps} {
+  lassign [clock_means] core axi
+  return [expr {$axi - ($core - $offset_ps)}]
+}
+
+proc report_axi_root {id what offset_ps} {
+  lassign [clock_means slow] core axi
+  lassign [clock_means fast] fast_core fast_axi
+  utl::info FLW $id [format "%s: core flops %.1f ps, AXI flops %.1f ps (slow mean, %+.1f ps from the aim %.1f ps below the core); at fast %.1f and %.1f ps (%+.1f ps)" \
+    $what $core $axi [expr {$axi - ($core - $offset_ps)}] $offset_ps $fast_core $fast_axi [expr {$fast_axi - $fast_core}]]
+}
+
+# The chain aims offset_ps below the core tree's placement estimate: the
+# routed shift that the fifth pass measured with an SLVT chain of the same
+# buffer, balanced to 1.2 ps on estimates (AXI 475.5 against core 474.3 ps)
+# and 29.3 ps late on its routed tree (455.9 against 426.6 ps), a shift of
+# 28.1 ps, since the core tree's long wires come out faster once routed and
+# the chain's cells don't. Buffers are added while the AXI flops are earlier
+# than the aim, and the last one stays only if it brings them nearer. Then
+# each buffer from the tail up takes the size of trim_cells that brings the
+# AXI flops nearest the aim, a few ps a step.
+proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
+  set master [$db findMaster $buffer_cell]
   set port [$block findBTerm s_axil_aclk]
   set root [$port getNet]
 
@@ -31,12 +55,10 @@ proc balance_axi_root {buffer_cell {offset_ps 0.0} {tolerance 10.0} {limit 40}} 
   }
   set location [list [expr {([$box xMin] + [$box xMax]) / 2}] $top_row]
 
-  lassign [clock_means] core axi
-  utl::info FLW 950 [format "before the AXI root chain: core flops %.1f ps, AXI flops %.1f ps (slow mean), aim %.1f ps below the core" \
-    $core $axi $offset_ps]
-  set core [expr {$core - $offset_ps}]
-  if {$core - $axi <= $tolerance} {
-    return
+  report_axi_root 950 "before the AXI root chain" $offset_ps
+  set gap [axi_aim_gap $offset_ps]
+  if {$gap >= 0} {
+    utl::error FLW 962 [format "the AXI flops are %.1f ps later than the aim without a chain" $gap]
   }
 
   # the tree's own root moves behind the chain: root -> buffer 1 -> ... -> buffer n -> tail
@@ -46,16 +68,18 @@ proc balance_axi_root {buffer_cell {offset_ps 0.0} {tolerance 10.0} {limit 40}} 
     $iterm disconnect
     $iterm connect $tail
   }
-  set count 0
+  set chain {}
+  set links {}
   set feed $root
-  while {$core - $axi > $tolerance && $count < $limit} {
-    incr count
+  while {$gap < 0 && [llength $chain] < $limit} {
+    set count [expr {[llength $chain] + 1}]
     if {$count > 1} {
       # the last buffer so far now drives a link to the new one
       set link [odb::dbNet_create $block "axi_root_link_$count"]
       $link setSigType CLOCK
       [$last findITerm Y] disconnect
       [$last findITerm Y] connect $link
+      lappend links $link
       set feed $link
     }
     set last [odb::dbInst_create $block $master "axi_root_delay_$count"]
@@ -63,14 +87,58 @@ proc balance_axi_root {buffer_cell {offset_ps 0.0} {tolerance 10.0} {limit 40}} 
     $last setPlacementStatus PLACED
     [$last findITerm A] connect $feed
     [$last findITerm Y] connect $tail
-    lassign [clock_means] core axi
-    set core [expr {$core - $offset_ps}]
+    lappend chain $last
+    set previous $gap
+    set gap [axi_aim_gap $offset_ps]
   }
-  utl::info FLW 951 [format "%d %s in the AXI root: core flops %.1f ps, AXI flops %.1f ps (slow mean)" \
-    $count $buffer_cell [expr {$core + $offset_ps}] $axi]
-  if {$core - $axi > $tolerance} {
-    utl::warn FLW 952 [format "the AXI tree is still %.1f ps early after %d buffers" [expr {$core - $axi}] $count]
+  if {$gap < 0} {
+    utl::error FLW 963 [format "the AXI flops are still %.1f ps earlier than the aim after %d buffers" [expr {-$gap}] $limit]
   }
+  # the last buffer goes again if the AXI flops were nearer the aim without it
+  if {[llength $chain] > 1 && abs($previous) < abs($gap)} {
+    set last [lindex $chain end-1]
+    set link [lindex $links end]
+    [$last findITerm Y] disconnect
+    [[lindex $chain end] findITerm A] disconnect
+    [[lindex $chain end] findITerm Y] disconnect
+    odb::dbInst_destroy [lindex $chain end]
+    odb::dbNet_destroy $link
+    [$last findITerm Y] connect $tail
+    set chain [lrange $chain 0 end-1]
+    set gap [axi_aim_gap $offset_ps]
+  }
+  report_axi_root 951 "[llength $chain] $buffer_cell in the AXI root" $offset_ps
+
+  # trim by size within the flavour, from the tail up
+  set trims 0
+  foreach inst [lreverse $chain] {
+    if {abs($gap) < 0.5} break
+    set best [$inst getMaster]
+    set best_gap $gap
+    foreach cell $trim_cells {
+      set other [$db findMaster $cell]
+      if {$other eq "NULL"} {
+        utl::error FLW 964 "no master $cell for the AXI root's trim"
+      }
+      if {$other eq [$inst getMaster]} continue
+      $inst swapMaster $other
+      set trial [axi_aim_gap $offset_ps]
+      if {abs($trial) < abs($best_gap)} {
+        set best $other
+        set best_gap $trial
+      }
+    }
+    $inst swapMaster $best
+    if {$best_gap != $gap} {
+      incr trims
+    }
+    set gap $best_gap
+  }
+  set sizes {}
+  foreach inst $chain {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  report_axi_root 966 "AXI root after $trims size trims, [llength $chain] buffers ($sizes)" $offset_ps
 }
 
 # A register far from its leaf buffer joins the nearest leaf buffer of the

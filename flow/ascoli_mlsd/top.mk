@@ -1,5 +1,5 @@
 TOP_VARIANT ?= base
-TOP_CORES   ?= 4
+TOP_CORES   ?= 12
 
 TOP_WORK    := $(PROJECT_DIR)/build/ascoli_mlsd
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_VARIANT)

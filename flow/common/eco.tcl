@@ -32,16 +32,7 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 
-# worst slacks from path searches: after get_property slack queries and Vt
-# swaps, worst_slack_scene read -797 ps where the worst path had -1.5 ps
-proc worst_path_slack {scene min_max} {
-  set path_end [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 \
-    -endpoint_path_count 1 -sort_by_slack] 0]
-  if {$path_end eq ""} {
-    utl::error FLW 931 "eco: no constrained path at $scene $min_max"
-  }
-  return [sta::time_sta_ui [$path_end slack]]
-}
+source $::env(PROJECT_DIR)/flow/common/timing_queries.tcl
 proc report_eco_slack {stage} {
   foreach corner {slow fast} {
     utl::report [format "eco %s %s: setup wns %.1f, hold wns %.1f" $stage $corner \
@@ -86,12 +77,7 @@ report_eco_slack "before, extracted"
 # both modes or 30 ps tighter, and the maximum delays are func's, far inside
 # shift's half period. The fifth pass read hold at the fast corner alone and
 # left a 17.2 ps miss at SS from scan_en to three AXI registers.
-proc vt_split {cell_name} {
-  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $cell_name -> base flavor]} {
-    return [list $base $flavor]
-  }
-  return {}
-}
+
 # a cell's worst slack through its outputs, over both corners, in ps
 proc inst_worst_slack {inst min_max} {
   set worst 1e30
@@ -249,69 +235,30 @@ proc eco_slew_swap {margin_percent guard_ps} {
   utl::report "eco: slew, $total swaps in all; $over pins over the Liberty limits after them"
 }
 # AXI root on the extraction
-# The tree stage balanced the AXI tree on placement estimates. Its root chain
-# (axi_root_delay_*, LVT) now goes one buffer at a time a flavor faster while
-# the AXI flops' mean arrival at SS is later than the core flops' by more than
-# ECO_AXI_TOLERANCE, or a flavor slower while earlier; a swap that leaves the
-# two further apart is undone and ends the pass.
+# The tree stage aimed the AXI root's SLVT chain (axi_root_delay_*) at the core
+# flops; its chain has no faster flavour to trim with, so the ECO leaves it and
+# reports where it landed. The offset at SS, TT and FF is measured against its
+# bound after the swaps, in a session with all three corners (axi_offset.tcl).
 source /opt/signoff/sdc.tcl
 proc axi_root_gap {corner} {
   return [expr {[mean_clock_arrival s_axil_aclk $corner] - [mean_clock_arrival clk $corner]}]
 }
-proc eco_balance_axi_root {tolerance_ps} {
-  set db [ord::get_db]
+proc report_axi_root {} {
   set chain {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^axi_root_delay_([0-9]+)$} [$inst getName] -> index]} {
-      lappend chain [list $index $inst]
+    if {[regexp {^axi_root_delay_[0-9]+$} [$inst getName]]} {
+      dict incr chain [[$inst getMaster] getName]
     }
   }
-  if {![llength $chain]} {
+  if {![dict size $chain]} {
     utl::error FLW 936 "eco: no AXI root chain (axi_root_delay_*) in the design"
   }
-  set chain [lmap entry [lsort -integer -index 0 $chain] {lindex $entry 1}]
-  set gap [axi_root_gap slow]
-  utl::report [format "eco: AXI flops %+.1f ps from the core flops at SS (%+.1f at FF), mean arrival, %d chain buffers" \
-    $gap [axi_root_gap fast] [llength $chain]]
-  set swaps 0
-  while {abs($gap) > $tolerance_ps} {
-    set next [expr {$gap > 0 ? {R L L SL} : {SL L L R}}]
-    set target ""
-    foreach inst $chain {
-      set split [vt_split [[$inst getMaster] getName]]
-      if {$split ne {} && [dict exists $next [lindex $split 1]]} {
-        set target $inst
-        break
-      }
-    }
-    if {$target eq ""} {
-      utl::warn FLW 937 [format "eco: AXI root chain has no flavor left, AXI flops %+.1f ps from the core flops at SS" $gap]
-      break
-    }
-    lassign [vt_split [[$target getMaster] getName]] base flavor
-    set old [$target getMaster]
-    $target swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get $next $flavor]]
-    set new_gap [axi_root_gap slow]
-    if {abs($new_gap) >= abs($gap)} {
-      $target swapMaster $old
-      break
-    }
-    set gap $new_gap
-    incr swaps
-  }
-  set flavors {}
-  foreach inst $chain {
-    dict incr flavors [lindex [vt_split [[$inst getMaster] getName]] 1]
-  }
-  utl::report [format "eco: AXI root, %d swaps, AXI flops %+.1f ps from the core flops at SS (%+.1f at FF); chain %s" \
-    $swaps $gap [axi_root_gap fast] $flavors]
+  utl::report [format "eco: AXI root, AXI flops %+.1f ps from the core flops at SS (%+.1f at FF), mean arrival; chain %s" \
+    [axi_root_gap slow] [axi_root_gap fast] $chain]
 }
 
 if {$::env(ECO_SETUP_SEQUENCE) eq "vt_extracted"} {
-  if {[info exists ::env(ECO_AXI_TOLERANCE)]} {
-    eco_balance_axi_root $::env(ECO_AXI_TOLERANCE)
-    report_eco_slack "after the AXI root swaps, extracted"
-  }
+  report_axi_root
   if {[info exists ::env(ECO_SLEW_SWAP_MARGIN)]} {
     eco_slew_swap $::env(ECO_SLEW_SWAP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   }

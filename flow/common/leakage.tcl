@@ -42,27 +42,12 @@ set port_shift [expr {[info exists ::env(LEAKAGE_PORT_SHIFT)] ? $::env(LEAKAGE_P
 set batch_size 100
 set next_flavor [dict create SL L L R]
 
-# worst slacks from path searches, as in the timing ECO
-proc worst_path_slack {scene min_max} {
-  set path_end [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 \
-    -endpoint_path_count 1 -sort_by_slack] 0]
-  if {$path_end eq ""} {
-    utl::error FLW 960 "leakage: no constrained path at $scene $min_max"
-  }
-  return [sta::time_sta_ui [$path_end slack]]
-}
+source $::env(PROJECT_DIR)/flow/common/timing_queries.tcl
 proc report_leakage_slack {stage} {
   foreach corner {slow fast} {
     utl::report [format "leakage %s %s: setup wns %.1f, hold wns %.1f" $stage $corner \
       [worst_path_slack $corner max] [worst_path_slack $corner min]]
   }
-}
-
-proc vt_split {cell_name} {
-  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $cell_name -> base flavor]} {
-    return [list $base $flavor]
-  }
-  return {}
 }
 
 # standard cells by flavor, without fill, tap, decap and hardened blocks
