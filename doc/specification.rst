@@ -710,3 +710,31 @@ The guards come from figures measured before the recovery's first run:
      - Flat timing read a tile's scan input 10.2 ps worse at hold than the top's view (run record "Top fifth pass": -0.2 ps flat where the ECO had left +10 ps). The router's spread between two builds of the same flow at twelve threads (the clean rebuilds of 788277b and 94fd0a1): none, since every stage from placement to the ECO gave the same figures in both (after the ECO, setup +25.3 ps and hold -3.5 ps at the fast corner in the flow's own view). The setup gap at the top's ports was not measured apart, and the hold gap, whose cause (the tile input's slew and clock arrival in flat timing) moves setup as well, is taken for it. Both sums round up to 11 ps.
 
 Each level's recovery is signed off by a configuration of its own (``signoff/mlsd_tile_leakage.toml``, ``signoff/ascoli_mlsd_leakage.toml``) with the same locked limits, a ``[frozen]`` table whose start is the closed database (logic, placement, pins, pin order, outline and clock tree kept), and a goal on ``leakage_power_mw`` below the closed database's figure. Insertion delay and skew over all flops, flat timing in both modes at both corners and the Vt mix are measured again on the recovered databases by ``make checks-leakage``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The chip times each of its four instances of the block with the top's timing views, so a view must give every port the slack that flat timing of the routed block gives it, or less. The views are written for each mode (``func``, ``shift``) and corner (slow, typical, fast) from the timer's own paths on the signed-off netlist and extraction (``flow/handoff/top_model.tcl``). Each pair is a late library, read with ``read_liberty -max``, and an early library, read with ``read_liberty -min``:
+
+.. list-table:: Arcs of the views
+   :header-rows: 1
+
+   * - Arc
+     - Late library
+     - Early library
+   * - Setup at an input, against each clock pin it reaches
+     - latest data path less the earliest capture clock, from the pins
+     - as in the late library
+   * - Hold at an input
+     - as in the early library
+     - latest capture clock less the earliest data path, from the pins
+   * - Clock to output, at the 10 fF load of the constraints
+     - latest path from the clock pin
+     - earliest path from the clock pin
+   * - Input capacitance
+     - the port net's pins and wire
+     - the port net's pins
+
+The arcs contain the block's own 5% derates, so the chip's timer must not derate the instance again. An input's checks hold at the transition that the constraints' ``BUFx4_ASAP7_75t_R`` driver gives it. A path from an input straight to an output stops the writer, since the views carry no such arc.
+
+``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode, with each port delay moved from its reference register to the clock pin by flat timing's arrivals there, and compares every port's setup and hold slack with flat timing's on the same netlist and extraction. A view slack may lie at most 10 ps above flat timing's (optimistic) and at most 30 ps below it (pessimistic), at every port, mode and corner. The pessimism comes from the lumped input capacitance, which makes the constraints' driver slower into the late view than into the port's real wire: on the tile, whose views were written the same way as a trial, it reached 13.3 ps at the slow corner (``ref_levels[109]``, 6.2 fF).

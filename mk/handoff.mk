@@ -64,13 +64,16 @@ handoff-tile:
 	$(call handoff_sdc,mlsd_tile,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TILE),\
 		$(call HANDOFF_KIT_LIBS,slow),$(call HANDOFF_KIT_LIBS,fast),$(HANDOFF_TILE))
 
-# timing model of one corner, in a session of its own
+# late and early timing models of one corner and mode, in a session of its own
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
 define top_view
-	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) \
+	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
 	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(if $(filter fast,$(1)),FF,SS).spef \
-		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/$(1).log \
-		flow/handoff/views.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(1).log; exit 1; }
-	@grep FLW-0940 $(HANDOFF_WORK)/views/$(1).log
+		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/$(2)_$(1).log \
+		flow/handoff/top_model.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(2)_$(1).log; exit 1; }
+	@grep FLW-0972 $(HANDOFF_WORK)/views/$(2)_$(1).log
+
 endef
 
 # top
@@ -85,74 +88,76 @@ handoff-top:
 		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds
 	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/lef.log flow/handoff/views.tcl
-	$(call top_view,slow)
-	$(call top_view,typical)
-	$(call top_view,fast)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner),$(mode))))
 	cp $(HANDOFF_SIGNOFF_TOP)/layout/final.v $(HANDOFF_TOP)/ascoli_mlsd.v
 	$(call handoff_parasitics,$(HANDOFF_SIGNOFF_TOP),ascoli_mlsd,$(HANDOFF_TOP))
 	$(call handoff_sdc,ascoli_mlsd,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TOP),\
 		$(call HANDOFF_TOP_LIBS,slow),$(call HANDOFF_TOP_LIBS,fast),$(HANDOFF_TOP))
 
 # the top's views read back against flat timing on the hand-off netlists and extraction
-# Bounds in ps on the shift of every port's setup and hold slack from flat
-# timing's: the largest shift measured on the top that is handed off, plus
-# 10 ps, rounded up to 5 ps. On the recovered top (base_leakage, its sign-off's
-# netlist and extraction) the largest shifts were +57.2 ps of setup at
-# s_axil_araddr[6] and +165.2 ps of hold at s_axil_arready, both at the slow
-# corner and both optimistic; at the fast corner they were +31.9 and +84.5 ps.
-# On the closed top (base_eco) they had been +51.4 and +142.1 ps, which gave
-# the earlier bounds of 65 and 155 ps: after the recovery's Vt swaps the late
-# path that an output's arc is taken from is longer against its early path.
-# The hold bound is wide because write_timing_model gives each output one
-# clock-to-output arc, taken from its latest path, so an output with a short
-# early path (s_axil_arready from s_axil_rvalid) reads late in the view. An
-# integrator must time hold at these outputs with that margin.
-VIEW_SETUP_TOLERANCE ?= 70
-VIEW_HOLD_TOLERANCE ?= 180
-VIEW_CORNERS ?= slow typical fast
+# Each mode and corner reads its late view for setup and its early view for
+# hold, under the hand-off SDC with its port delays moved onto the clock
+# ports. Bounds in ps on the shift of every port's slack from flat timing's
+# (specification, "Hand-off views"): optimistic by at most VIEW_OPTIMISM,
+# pessimistic by at most VIEW_PESSIMISM.
+VIEW_OPTIMISM ?= 10
+VIEW_PESSIMISM ?= 30
+VIEW_CORNERS ?= $(HANDOFF_CORNERS)
+VIEW_MODES ?= $(HANDOFF_MODES)
 VIEW_WORK := $(HANDOFF_WORK)/top_view
 # the extraction of a corner: minimum RC at fast, maximum RC at slow and typical
 VIEW_RC = $(if $(filter fast,$(1)),rc_min,rc_max)
 VIEW_FLAT_INPUTS = $(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v \
 	$(foreach rc,rc_max rc_min,$(HANDOFF_TOP)/ascoli_mlsd_$(rc).spef $(HANDOFF_TILE)/mlsd_tile_$(rc).spef) \
-	constraints/ascoli_mlsd_func.sdc constraints/ascoli_mlsd_clocks.sdc \
+	$(foreach mode,$(HANDOFF_MODES),constraints/ascoli_mlsd_$(mode).sdc) constraints/ascoli_mlsd_clocks.sdc \
 	constraints/ascoli_mlsd_ports.sdc scripts/flat_session.tcl scripts/check_top_view.tcl
 
+# flat_MODE_CORNER.txt
 $(VIEW_WORK)/flat_%.txt: $(VIEW_FLAT_INPUTS)
 	@mkdir -p $(VIEW_WORK)
-	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_TABLE=$@ FLAT_DESIGN=ascoli_mlsd FLAT_BLOCK=mlsd_tile FLAT_MODE=func FLAT_CORNER=$* \
-		FLAT_LIBS='$(call HANDOFF_KIT_LIBS,$*)' FLAT_NETLISTS='$(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v' \
-		FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_$(call VIEW_RC,$*).spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_$(call VIEW_RC,$*).spef \
-		FLAT_SDC=constraints/ascoli_mlsd_func.sdc FLAT_REPORTS=$(VIEW_WORK)/flat \
+	VIEW_SIDE=flat VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_TABLE=$@ FLAT_DESIGN=ascoli_mlsd FLAT_BLOCK=mlsd_tile \
+		FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+		FLAT_LIBS='$(call HANDOFF_KIT_LIBS,$(word 2,$(subst _, ,$*)))' FLAT_NETLISTS='$(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v' \
+		FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_$(call VIEW_RC,$(word 2,$(subst _, ,$*))).spef \
+		FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_$(call VIEW_RC,$(word 2,$(subst _, ,$*))).spef \
+		FLAT_SDC=constraints/ascoli_mlsd_$(word 1,$(subst _, ,$*)).sdc FLAT_REPORTS=$(VIEW_WORK)/flat \
 		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEW_WORK)/flat_$*.log; exit 1; }
 	@grep -E '^(flat|check_top_view|FAIL)' $(VIEW_WORK)/flat_$*.log
 
-# $(1) corner, $(2) view, $(3) work folder, $(4) log
+# $(1) mode, $(2) corner, $(3) late view, $(4) early view, $(5) work folder, $(6) log
 define view_session
-	VIEW_SIDE=view VIEW_CORNER=$(1) VIEW_TABLE=$(VIEW_WORK)/flat_$(1).txt VIEW_DESIGN=ascoli_mlsd VIEW_WORK=$(3) \
-		VIEW_NETLIST=$(HANDOFF_TOP)/ascoli_mlsd.v VIEW_LIBS='$(call HANDOFF_KIT_LIBS,$(1))' VIEW_LIB=$(2) \
-		VIEW_SDC=$(HANDOFF_TOP)/ascoli_mlsd_func.sdc VIEW_SETUP_TOLERANCE=$(VIEW_SETUP_TOLERANCE) VIEW_HOLD_TOLERANCE=$(VIEW_HOLD_TOLERANCE) \
-		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(4) 2>&1
+	VIEW_SIDE=view VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$(VIEW_WORK)/flat_$(1)_$(2).txt VIEW_DESIGN=ascoli_mlsd VIEW_WORK=$(5) \
+		VIEW_NETLIST=$(HANDOFF_TOP)/ascoli_mlsd.v VIEW_LIBS='$(call HANDOFF_KIT_LIBS,$(2))' VIEW_LIB=$(3) VIEW_EARLY_LIB=$(4) \
+		VIEW_SDC=$(HANDOFF_TOP)/ascoli_mlsd_$(1).sdc VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_top_view.tcl > $(6) 2>&1
 endef
+VIEW_LATE = $(HANDOFF_TOP)/ascoli_mlsd_$(1)_$(2).lib
+VIEW_EARLY = $(HANDOFF_TOP)/ascoli_mlsd_$(1)_$(2)_early.lib
 
-check-top-view: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt)
+check-top-view: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(mode)_$(corner).txt))
 	@status=0; \
-	$(foreach corner,$(VIEW_CORNERS),\
-		$(call view_session,$(corner),$(HANDOFF_TOP)/ascoli_mlsd_$(corner).lib,$(VIEW_WORK),$(VIEW_WORK)/view_$(corner).log) \
-		|| status=1; grep -E '^(check_top_view|FAIL)|^Error' $(VIEW_WORK)/view_$(corner).log;) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(call view_session,$(mode),$(corner),$(call VIEW_LATE,$(mode),$(corner)),$(call VIEW_EARLY,$(mode),$(corner)),\
+			$(VIEW_WORK),$(VIEW_WORK)/view_$(mode)_$(corner).log) \
+		|| status=1; grep -E '^(check_top_view|FAIL)|^Error' $(VIEW_WORK)/view_$(mode)_$(corner).log;)) \
 	exit $$status
 
-# A fast view that holds the slow corner's delays, as a session with both
-# corners loaded writes it, must fail at the fast corner.
-check-top-view-bad: $(VIEW_WORK)/flat_fast.txt
-	@mkdir -p $(VIEW_WORK)/bad
-	sed -f tests/cases/top_view_slow_as_fast.sed $(HANDOFF_TOP)/ascoli_mlsd_slow.lib > $(VIEW_WORK)/bad/ascoli_mlsd_fast.lib
-	@if $(call view_session,fast,$(VIEW_WORK)/bad/ascoli_mlsd_fast.lib,$(VIEW_WORK)/bad,$(VIEW_WORK)/bad/check.log); then \
-		cat $(VIEW_WORK)/bad/check.log; echo "check_top_view passed tests/cases/top_view_slow_as_fast.sed"; exit 1; fi; \
-	grep -E '^(check_top_view|FAIL)' $(VIEW_WORK)/bad/check.log | head -n 8; \
-	grep -q '^FAIL check_top_view fast: .* view slack .* beyond ' $(VIEW_WORK)/bad/check.log && \
-	echo "check_top_view failed on tests/cases/top_view_slow_as_fast.sed, as it must"
+# Views that must fail: the slow corner's views read at the fast corner, as a
+# session with both corners loaded would write them, and the late view read
+# as the early one, which is what a single view per corner gave.
+check-top-view-bad: $(VIEW_WORK)/flat_func_fast.txt $(VIEW_WORK)/flat_func_slow.txt
+	@mkdir -p $(VIEW_WORK)/bad_corner $(VIEW_WORK)/bad_early
+	@if $(call view_session,func,fast,$(call VIEW_LATE,func,slow),$(call VIEW_EARLY,func,slow),$(VIEW_WORK)/bad_corner,$(VIEW_WORK)/bad_corner/check.log); then \
+		cat $(VIEW_WORK)/bad_corner/check.log; echo "check_top_view passed the slow views at the fast corner"; exit 1; fi; \
+	grep -E '^(check_top_view|FAIL)' $(VIEW_WORK)/bad_corner/check.log | head -n 8; \
+	grep -q '^FAIL check_top_view func fast: .* view slack .* beyond ' $(VIEW_WORK)/bad_corner/check.log && \
+	echo "check_top_view failed on the slow views read at the fast corner, as it must"
+	@if $(call view_session,func,slow,$(call VIEW_LATE,func,slow),$(call VIEW_LATE,func,slow),$(VIEW_WORK)/bad_early,$(VIEW_WORK)/bad_early/check.log); then \
+		cat $(VIEW_WORK)/bad_early/check.log; echo "check_top_view passed the late view read for hold"; exit 1; fi; \
+	grep -E '^(check_top_view|FAIL)' $(VIEW_WORK)/bad_early/check.log | head -n 8; \
+	grep -q '^FAIL check_top_view func slow: .* hold: view slack .* optimistic beyond ' $(VIEW_WORK)/bad_early/check.log && \
+	echo "check_top_view failed on the late view read for hold, as it must"
 
 # a top whose tile is one shape short of the tile's own GDS
 check-handoff-gds-bad:

@@ -39,6 +39,13 @@ if {$side eq "flat"} {
     puts $file [list reference [lindex [split $key ,] 0] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
+  # each clock port's own arrival, late and early
+  source flow/handoff/clock_port_arrival.tcl
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set port [get_full_name [get_property $clock sources]]
+    puts $file [list clock $name $port {*}[clock_port_arrival $name $port $::env(FLAT_REPORTS)]]
+  }
   each_port {
     puts $file [list $direction $port {*}[port_slacks $port]]
   }
@@ -87,18 +94,32 @@ close $file
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(VIEW_LIB)
+# the late view for setup and, where there is one, the early view for hold
+if {[info exists ::env(VIEW_EARLY_LIB)] && $::env(VIEW_EARLY_LIB) ne ""} {
+  read_liberty -max $::env(VIEW_LIB)
+  read_liberty -min $::env(VIEW_EARLY_LIB)
+  set views "[file tail $::env(VIEW_LIB)] and [file tail $::env(VIEW_EARLY_LIB)]"
+} else {
+  read_liberty $::env(VIEW_LIB)
+  set views [file tail $::env(VIEW_LIB)]
+}
 read_verilog $wrapper
 link_design ${design}_view_check
 
 # flat timing's slacks and the arrivals at its reference registers
 set flat [dict create]
 set references [dict create]
+set clock_pins [dict create]
+set clock_ports [dict create]
 set file [open $table]
 foreach line [split [string trim [read $file]] "\n"] {
   lassign $line kind name latest earliest
   if {$kind eq "reference"} {
     dict set references $name [list $latest $earliest]
+  } elseif {$kind eq "clock"} {
+    lassign $line kind name port latest earliest
+    dict set clock_pins $name [list $latest $earliest]
+    dict set clock_ports $port $name
   } else {
     dict set flat $name [list $kind $latest $earliest]
   }
@@ -106,48 +127,106 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 
 # The hand-off SDC, with each port delay that counts from a register inside
-# the top moved onto the clock's edge at the port by the arrival at flat
-# timing's register of that clock: the latest for -max, the earliest for -min.
+# the top moved onto the clock's pin. The timer takes a reference pin's latest
+# arrival for -max and its earliest for -min, at inputs and outputs alike, and
+# the view's arcs count from the clock's arrival at its pin, which in flat
+# timing is its driving cell's delay: early where the clock captures, late
+# where it launches.
 set file [open $::env(VIEW_SDC)]
 set sdc_lines [split [read $file] "\n"]
 close $file
 set moved 0
 set kept {}
+set held {}
 foreach line $sdc_lines {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> port]} {
+    lappend held $port
+  }
   if {[regexp {^set_(input|output)_delay ([-0-9.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} $line -> \
       direction delay before after]} {
     if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $before -> clock] || ![dict exists $references $clock]} {
       puts "FAIL check_top_view $corner: no reference register of flat timing for the clock of: $line"
       exit 1
     }
+    if {![dict exists $clock_pins $clock]} {
+      puts "FAIL check_top_view $corner: no arrival of flat timing at the pin of $clock"
+      exit 1
+    }
     lassign [dict get $references $clock] latest earliest
-    set arrival [expr {[string match "* -max *" " $before $after "] ? $latest : $earliest}]
-    set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+    lassign [dict get $clock_pins $clock] pin_late pin_early
+    set max [string match "* -max *" " $before $after "]
+    if {$direction eq "input"} {
+      set delay [expr {$max ? $delay + $latest - $pin_early : $delay + $earliest - $pin_late}]
+    } else {
+      set delay [expr {$max ? $delay - $latest + $pin_late : $delay - $earliest + $pin_early}]
+    }
     set line [format "set_%s_delay %.4f %s%s" $direction $delay $before $after]
     incr moved
   }
   lappend kept $line
 }
-set constraints $work/${design}_func_$corner.sdc
+set mode $::env(VIEW_MODE)
+set constraints $work/${design}_${mode}_$corner.sdc
 set file [open $constraints w]
 puts $file [join $kept "\n"]
 close $file
+
+# The clock pins get no driving cell, since the chip's tree sets their
+# arrival and the port delays above count from it. The view's arcs carry the
+# block's derates, which the chip's timer must not apply to the instance again.
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lindex $args end]
+  set kept [lmap port $ports {expr {[dict exists $::clock_ports [get_full_name $port]] ? [continue] : $port}}]
+  if {[llength $kept]} {
+    view_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
+
+# scan_en stays free in shift, as in flat timing
+if {$mode eq "shift"} {
+  rename set_case_analysis view_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[get_full_name $objects] ne "scan_en"} {
+      view_set_case_analysis $value $objects
+    }
+  }
+}
 source $constraints
-puts "check_top_view: $corner: [file tail $::env(VIEW_LIB)] under [file tail $::env(VIEW_SDC)], $moved port delays moved to the clock ports"
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename view_set_case_analysis set_case_analysis
+}
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
+set_timing_derate -cell_delay -early 1.0 [get_cells u_view]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_view]
+puts "check_top_view: $mode $corner: $views under [file tail $::env(VIEW_SDC)], $moved port delays moved to the clock ports"
 
 # compare
-set tolerance(max) $::env(VIEW_SETUP_TOLERANCE)
-set tolerance(min) $::env(VIEW_HOLD_TOLERANCE)
+# A view slack above flat timing's is optimistic, one below is pessimistic.
+set optimism $::env(VIEW_OPTIMISM)
+set pessimism $::env(VIEW_PESSIMISM)
+set label "$mode $corner"
 set compared 0
 set untimed 0
+set skipped {}
 set failures {}
-set worst(max) {0 none}
-set worst(min) {0 none}
-set report [open $work/${design}_ports_$corner.txt w]
+foreach side {max min} {
+  set worst($side,optimistic) {0 none}
+  set worst($side,pessimistic) {0 none}
+}
+set report [open $work/${design}_ports_${mode}_$corner.txt w]
 puts $report [format "%-24s %-6s %-4s %10s %10s %8s" port dir side flat view "view-flat"]
+# a port held by the mode's case analysis carries no timing that the view must give
 each_port {
   if {![dict exists $flat $port]} {
     lappend failures "$port is not a port of the flat netlist"
+    continue
+  }
+  if {$port in $held && !($mode eq "shift" && $port eq "scan_en")} {
+    incr untimed 2
+    lappend skipped $port
     continue
   }
   lassign [dict get $flat $port] flat_direction flat_setup flat_hold
@@ -155,42 +234,47 @@ each_port {
     lappend failures "$port is an $direction of the view and an $flat_direction of the flat netlist"
     continue
   }
-  foreach side {max min} flat_slack [list $flat_setup $flat_hold] view_slack [port_slacks $port] {
+  foreach side {max min} name {setup hold} flat_slack [list $flat_setup $flat_hold] view_slack [port_slacks $port] {
     if {$flat_slack eq "" && $view_slack eq ""} {
       incr untimed
       continue
     }
     if {$flat_slack eq "" || $view_slack eq ""} {
       set timed [expr {$flat_slack eq "" ? "the view" : "flat timing"}]
-      lappend failures "$port $side is timed in $timed alone"
+      lappend failures "$port $name is timed in $timed alone"
       continue
     }
     set shift [expr {$view_slack - $flat_slack}]
     incr compared
     puts $report [format "%-24s %-6s %-4s %10.1f %10.1f %8.1f" $port $direction $side $flat_slack $view_slack $shift]
-    if {abs($shift) > abs([lindex $worst($side) 0])} {
-      set worst($side) [list $shift $port]
+    set kind [expr {$shift > 0 ? "optimistic" : "pessimistic"}]
+    if {abs($shift) > abs([lindex $worst($side,$kind) 0])} {
+      set worst($side,$kind) [list $shift $port]
     }
-    if {abs($shift) > $tolerance($side)} {
-      lappend failures [format "%s %s: view slack %+.1f ps from flat timing's, beyond %s ps" $port $side $shift $tolerance($side)]
+    if {$shift > $optimism} {
+      lappend failures [format "%s %s: view slack %+.1f ps from flat timing's, optimistic beyond %s ps" $port $name $shift $optimism]
+    } elseif {-$shift > $pessimism} {
+      lappend failures [format "%s %s: view slack %+.1f ps from flat timing's, pessimistic beyond %s ps" $port $name $shift $pessimism]
     }
   }
 }
 close $report
 
 foreach side {max min} name {setup hold} {
-  lassign $worst($side) shift port
-  puts [format "check_top_view: %s %s: worst port %s, view slack %+.1f ps from flat timing's" $corner $name $port $shift]
+  foreach kind {optimistic pessimistic} {
+    lassign $worst($side,$kind) shift port
+    puts [format "check_top_view: %s %s: most %s port %s, view slack %+.1f ps from flat timing's" $label $name $kind $port $shift]
+  }
 }
-puts "check_top_view: $corner: $compared port slacks compared, $untimed untimed in both, tolerance $tolerance(max) ps in setup and $tolerance(min) ps in hold"
+puts "check_top_view: $label: $compared port slacks compared, $untimed untimed or held[expr {[llength $skipped] ? " ([join $skipped {, }])" : ""}], at most $optimism ps optimistic and $pessimism ps pessimistic"
 if {$compared == 0} {
   lappend failures "no port timed"
 }
 foreach failure [lrange $failures 0 19] {
-  puts "FAIL check_top_view $corner: $failure"
+  puts "FAIL check_top_view $label: $failure"
 }
 if {[llength $failures]} {
-  puts "check_top_view: $corner: FAIL, [llength $failures] faults"
+  puts "check_top_view: $label: FAIL, [llength $failures] faults"
   exit 1
 }
-puts "check_top_view: $corner: PASS"
+puts "check_top_view: $label: PASS"

@@ -145,15 +145,16 @@ check-vt-bad:
 
 # flat sta sessions, one for each corner and mode
 # $(1) design, $(2) netlists, top first, $(3) the design's own parasitics, slow then fast,
-# $(4) the tile's parasitics for its instances, slow then fast, $(5) modes, $(6) script, $(7) work folder
+# $(4) the tile's parasitics for its instances, slow then fast, $(5) modes, $(6) script, $(7) work folder,
+# $(8) corners, slow and fast where empty; typical takes the slow extraction (maximum RC)
 define flat_sessions
 	$(call check_inputs,$(2) $(3) $(4),$(basename $(notdir $(6))) $(1))
 	@mkdir -p $(7)
 	@status=0; \
-	slow_libs='$(call CHECK_LIBS,SLOW)'; fast_libs='$(call CHECK_LIBS,FAST)'; \
-	slow_spef='$(word 1,$(3))'; fast_spef='$(word 2,$(3))'; \
-	slow_block_spef='$(word 1,$(4))'; fast_block_spef='$(word 2,$(4))'; \
-	for corner in slow fast; do for mode in $(5); do \
+	slow_libs='$(call CHECK_LIBS,SLOW)'; fast_libs='$(call CHECK_LIBS,FAST)'; typical_libs='$(call CHECK_LIBS,TC_NLDM)'; \
+	slow_spef='$(word 1,$(3))'; fast_spef='$(word 2,$(3))'; typical_spef='$(word 1,$(3))'; \
+	slow_block_spef='$(word 1,$(4))'; fast_block_spef='$(word 2,$(4))'; typical_block_spef='$(word 1,$(4))'; \
+	for corner in $(if $(8),$(8),slow fast); do for mode in $(5); do \
 		eval libs=\$$$${corner}_libs spef=\$$$${corner}_spef block_spef=\$$$${corner}_block_spef; \
 		log=$(7)/$${mode}_$${corner}.log; \
 		FLAT_DESIGN=$(1) FLAT_BLOCK=mlsd_tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
@@ -176,9 +177,9 @@ FLAT_EXTRA_SDC ?=
 FLAT_MODES ?= func shift
 
 # flat timing across the hierarchy, and the tile alone until the top is routed
-.PHONY: check-flat-timing check-flat-timing-tile check-flat-timing-top check-flat-timing-bad
+.PHONY: check-flat-timing check-flat-timing-tile check-flat-timing-top check-flat-timing-axi-skew check-flat-timing-bad
 
-check-flat-timing: check-flat-timing-tile check-flat-timing-top
+check-flat-timing: check-flat-timing-tile check-flat-timing-top check-flat-timing-axi-skew
 
 check-flat-timing-tile:
 	$(call FLAT_TILE_FRESH,flat_timing)
@@ -189,6 +190,16 @@ check-flat-timing-top:
 	$(call FLAT_TOP_FRESH,flat_timing)
 	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),$(FLAT_MODES),\
 		scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/ascoli_mlsd)
+
+# s_axil_aclk at its pin the stated tolerance early and late against clk
+# (integration notes, "Clocks"), in both modes at both corners
+AXI_SKEW_CASES := tests/cases/flat_timing_axi_early.sdc tests/cases/flat_timing_axi_late.sdc
+
+check-flat-timing-axi-skew:
+	@status=0; for case in $(AXI_SKEW_CASES); do \
+		$(CHECK_MAKE) check-flat-timing-top FLAT_EXTRA_SDC=$$case \
+			CHECK_DIR=$(CHECK_DIR)/flat_timing_axi_skew/$$(basename $$case .sdc) || status=1; \
+	done; exit $$status
 
 # shift with scan_en held at 1 leaves every tile flop unclocked
 check-flat-timing-bad:
@@ -214,8 +225,11 @@ check-clock-tree-top:
 	$(call FLAT_TILE_FRESH,clock_tree)
 	$(call FLAT_TOP_FRESH,clock_tree)
 	$(call flat_sessions,ascoli_mlsd,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEFS),$(TILE_SPEFS),func,\
-		scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/ascoli_mlsd)
+		scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree/ascoli_mlsd,$(CLOCK_TREE_TOP_CORNERS))
 
+CLOCK_TREE_TOP_CORNERS ?= slow typical fast
+
+# a late tile clock source, and the AXI clock 25 ps late at its pin
 check-clock-tree-bad:
 	@mkdir -p $(CHECK_DIR)/clock_tree_bad
 	@if $(CHECK_MAKE) check-clock-tree-tile FLAT_EXTRA_SDC=tests/cases/clock_tree_late_source.sdc \
@@ -224,6 +238,13 @@ check-clock-tree-bad:
 	grep -E '^(flat|clock_tree|FAIL)' $(CHECK_DIR)/clock_tree_bad/make.log; \
 	grep -q '^FAIL mlsd_tile slow: insertion' $(CHECK_DIR)/clock_tree_bad/make.log && \
 	echo "the clock tree check failed on tests/cases/clock_tree_late_source.sdc, as it must"
+	@mkdir -p $(CHECK_DIR)/clock_tree_axi_bad
+	@if $(CHECK_MAKE) check-clock-tree-top FLAT_EXTRA_SDC=tests/cases/clock_tree_axi_late.sdc CLOCK_TREE_TOP_CORNERS=slow \
+		CHECK_DIR=$(CHECK_DIR)/clock_tree_axi_bad > $(CHECK_DIR)/clock_tree_axi_bad/make.log 2>&1; then \
+		cat $(CHECK_DIR)/clock_tree_axi_bad/make.log; echo "the clock tree check passed a late AXI clock"; exit 1; fi; \
+	grep -E '^(flat|clock_tree|FAIL)' $(CHECK_DIR)/clock_tree_axi_bad/make.log; \
+	grep -q '^FAIL ascoli_mlsd slow: AXI flops .* beyond 10 ps' $(CHECK_DIR)/clock_tree_axi_bad/make.log && \
+	echo "the clock tree check failed on tests/cases/clock_tree_axi_late.sdc, as it must"
 
 # top floorplan geometry and tile utilization
 TOP_FLOORPLAN_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb

@@ -106,6 +106,40 @@ if {$skew > $skew_limit} {
   lappend failures [format "skew %.1f ps between %s and %s, over %.0f ps" $skew $first $last $skew_limit]
 }
 
+# AXI flops against the top's own core flops, mean of each flop's arrival
+# midway between early and late, as the ECO measures it
+set axi_bound 10.0
+if {[dict exists $arrivals clk] && [dict exists $arrivals s_axil_aclk]} {
+  set tile_names [lmap tile $tiles {get_full_name $tile}]
+  foreach clock {clk s_axil_aclk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach tile $tile_names {
+        if {[string first "$tile/" $name] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside || [get_full_name [get_property $pin clocks]] ne $clock} continue
+      set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+      if {$edge eq "" || [late_arrival $pin $edge] eq ""} continue
+      set sum [expr {$sum + ([get_property $pin arrival_max_$edge] + [get_property $pin arrival_min_$edge]) / 2.0}]
+      incr count
+    }
+    set mean($clock) [expr {$count ? $sum / $count : 0.0}]
+    set flops($clock) $count
+  }
+  set offset [expr {$mean(s_axil_aclk) - $mean(clk)}]
+  puts [format "clock_tree: %s: AXI flops %+.1f ps from the top's core flops (%d AXI at %.1f ps, %d core at %.1f ps, bound %.0f ps)" \
+    $label $offset $flops(s_axil_aclk) $mean(s_axil_aclk) $flops(clk) $mean(clk) $axi_bound]
+  if {abs($offset) > $axi_bound} {
+    lappend failures [format "AXI flops %+.1f ps from the core flops, beyond %.0f ps" $offset $axi_bound]
+  }
+}
+
 # the tile's own share, from its clock pin to its latest flop
 if {[dict size $tile_share]} {
   set worst [lindex [lsort -real -decreasing -index 1 [lmap {tile entry} $tile_share {list $tile [lindex $entry 0]}]] 0]

@@ -50,6 +50,30 @@ if {$hold_worst < 0} {
   lappend failures "hold slack [ps $hold_worst], total [ps $hold_total]"
 }
 
+# crossings between the core and AXI clocks, and how far s_axil_aclk may move
+# at its pin against clk with every crossing met: later costs the AXI to core
+# setup and the core to AXI hold, earlier the other two
+set clock_names [lmap clock [all_clocks] {get_full_name $clock}]
+if {"clk" in $clock_names && "s_axil_aclk" in $clock_names} {
+  set crossing {}
+  foreach {from to} {s_axil_aclk clk clk s_axil_aclk} {
+    foreach min_max {max min} {
+      set path_end [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $min_max] 0]
+      if {$path_end eq ""} {
+        lappend failures "no $min_max path from $from to $to"
+        dict set crossing $from,$min_max 0.0
+        continue
+      }
+      dict set crossing $from,$min_max [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  set late [expr {min([dict get $crossing s_axil_aclk,max], [dict get $crossing clk,min])}]
+  set early [expr {min([dict get $crossing s_axil_aclk,min], [dict get $crossing clk,max])}]
+  puts [format "flat_timing: %s: crossings, s_axil_aclk to clk setup %.1f ps hold %.1f ps, clk to s_axil_aclk setup %.1f ps hold %.1f ps; s_axil_aclk may arrive %.1f ps late and %.1f ps early" \
+    $label [dict get $crossing s_axil_aclk,max] [dict get $crossing s_axil_aclk,min] \
+    [dict get $crossing clk,max] [dict get $crossing clk,min] $late $early]
+}
+
 # worst paths for the record
 set paths [file join $report_dir ${mode}_${corner}.rpt]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths

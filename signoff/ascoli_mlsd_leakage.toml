@@ -48,7 +48,7 @@ what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every transfer is answered OKAY: unlisted addresses read as 0 and ignore writes"
 
-# The closed top's own cells leak 0.04503 mW (typical corner, workload, base_eco).
+# The closed top's own cells leak 0.04555 mW (typical corner, workload, base_eco, sign-off of release 1.0).
 # Its first recovery under the specification's guards came to 0.02530 mW.
 [[goal]]
 figure = "leakage_power_mw"
