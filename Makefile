@@ -78,9 +78,15 @@ tile-route: tile-cts
 	$(call staged,route,$(TILE_STAMPS)/cts,$(DONT_USE_LAYOUT),\
 		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-route)
 
+# The router writes some patches twice into a net's wire, so the final DEF
+# loses the repeats before the GDS is streamed from it.
+DEF_PATCHES := flow/common/def_patches.py
+
 tile-final: tile-route
-	$(call staged,final,$(TILE_STAMPS)/route,$(DONT_USE_LAYOUT),\
-		$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish do-gds)
+	$(call staged,final,$(TILE_STAMPS)/route $(DEF_PATCHES),$(DONT_USE_LAYOUT),\
+		( $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish && \
+		  python3 $(DEF_PATCHES) $(TILE_RESULTS)/6_final.def && \
+		  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds ))
 
 TILE_LIBS = $(shell $(TILE_ORFS) -s print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 

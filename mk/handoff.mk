@@ -12,6 +12,10 @@ HANDOFF_SIGNOFF_TOP ?= build/signoff/ascoli_mlsd
 HANDOFF_TILE := $(HANDOFF)/mlsd_tile
 HANDOFF_TOP := $(HANDOFF)/ascoli_mlsd
 
+# the kit's standard-cell GDS, as the tile's flow reads it
+HANDOFF_KIT_GDS = $(filter $(FLOW_HOME)/platforms/asap7/gds/%,$(shell $(TILE_ORFS) -s print-GDS_FILES | sed -n 's/^GDS_FILES: //p'))
+HANDOFF_CELLS = $(foreach gds,$(HANDOFF_KIT_GDS),--cells $(gds))
+
 # the kit's Liberty of a corner, the tile's views of that corner beside it at the top
 HANDOFF_KIT_LIBS = $(call TILE_LIBS,$(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TC_NLDM)))
 HANDOFF_TOP_LIBS = $(call HANDOFF_KIT_LIBS,$(1)) $(HANDOFF_TILE_VIEWS)/mlsd_tile_$(1).lib
@@ -43,9 +47,11 @@ define handoff_sdc
 	done
 endef
 
-.PHONY: handoff handoff-tile handoff-top handoff-manifest check-top-view check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad
+.PHONY: handoff handoff-tile handoff-top handoff-manifest check-top-view check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad check-handoff-gds-repeat-bad
 
+# the flat tables of check-top-view, one session each, three side by side
 handoff: handoff-tile handoff-top
+	$(MAKE) --no-print-directory -j3 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(mode)_$(corner).txt))
 	$(MAKE) --no-print-directory check-top-view
 	$(MAKE) --no-print-directory handoff-manifest
 
@@ -56,7 +62,7 @@ handoff-tile:
 		$(foreach corner,slow typical fast,$(HANDOFF_TILE_VIEWS)/mlsd_tile_$(corner).lib),$(HANDOFF_TILE_RESULTS)/6_final.odb,handoff mlsd_tile)
 	rm -rf $(HANDOFF_TILE)
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)/sdc
-	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_TILE_RESULTS)/6_final.gds mlsd_tile $(HANDOFF_TILE)/mlsd_tile.gds
+	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_CELLS) $(HANDOFF_TILE_RESULTS)/6_final.gds mlsd_tile $(HANDOFF_TILE)/mlsd_tile.gds
 	cp $(HANDOFF_TILE_VIEWS)/mlsd_tile.lef $(HANDOFF_TILE)/
 	cp $(foreach corner,slow typical fast,$(HANDOFF_TILE_VIEWS)/mlsd_tile_$(corner).lib) $(HANDOFF_TILE)/
 	cp $(HANDOFF_SIGNOFF_TILE)/layout/final.v $(HANDOFF_TILE)/mlsd_tile.v
@@ -64,16 +70,16 @@ handoff-tile:
 	$(call handoff_sdc,mlsd_tile,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TILE),\
 		$(call HANDOFF_KIT_LIBS,slow),$(call HANDOFF_KIT_LIBS,fast),$(HANDOFF_TILE))
 
-# late and early timing models of one corner and mode, in a session of its own
+# late and early timing models of one corner and mode, each in a session of
+# its own, the six side by side
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEW_THREADS ?= 2
 define top_view
-	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+	( HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
 	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(if $(filter fast,$(1)),FF,SS).spef \
-		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/$(2)_$(1).log \
-		flow/handoff/top_model.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(2)_$(1).log; exit 1; }
-	@grep FLW-0972 $(HANDOFF_WORK)/views/$(2)_$(1).log
-
+		openroad -no_init -no_splash -threads $(HANDOFF_VIEW_THREADS) -exit -log $(HANDOFF_WORK)/views/$(2)_$(1).log \
+		flow/handoff/top_model.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(2)_$(1).log; exit 1; } ) & pids="$$pids $$!";
 endef
 
 # top
@@ -84,11 +90,13 @@ handoff-top:
 		$(HANDOFF_SIGNOFF_TOP)/parasitics/FF.spef,$(HANDOFF_TOP_RESULTS)/6_final.odb,handoff ascoli_mlsd)
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/views
-	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds ascoli_mlsd $(HANDOFF_TOP)/ascoli_mlsd.gds \
+	$(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_CELLS) $(HANDOFF_TOP_RESULTS)/6_final.gds ascoli_mlsd $(HANDOFF_TOP)/ascoli_mlsd.gds \
 		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds
 	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/lef.log flow/handoff/views.tcl
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner),$(mode))))
+	status=0; pids=; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner),$(mode)))) \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -h FLW-0972 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/$(mode)_$(corner).log))
 	cp $(HANDOFF_SIGNOFF_TOP)/layout/final.v $(HANDOFF_TOP)/ascoli_mlsd.v
 	$(call handoff_parasitics,$(HANDOFF_SIGNOFF_TOP),ascoli_mlsd,$(HANDOFF_TOP))
 	$(call handoff_sdc,ascoli_mlsd,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TOP),\
@@ -163,12 +171,24 @@ check-top-view-bad: $(VIEW_WORK)/flat_func_fast.txt $(VIEW_WORK)/flat_func_slow.
 check-handoff-gds-bad:
 	@mkdir -p $(HANDOFF_WORK)/gds_bad
 	$(PYTHON_EXE) tests/cases/gds_tile_shape_removed.py $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_WORK)/gds_bad/top.gds
-	@if $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_WORK)/gds_bad/top.gds ascoli_mlsd $(HANDOFF_WORK)/gds_bad/out.gds \
+	@if $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_CELLS) $(HANDOFF_WORK)/gds_bad/top.gds ascoli_mlsd $(HANDOFF_WORK)/gds_bad/out.gds \
 		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds > $(HANDOFF_WORK)/gds_bad/check.log 2>&1; then \
 		cat $(HANDOFF_WORK)/gds_bad/check.log; echo "gds.py passed tests/cases/gds_tile_shape_removed.py"; exit 1; fi; \
 	cat $(HANDOFF_WORK)/gds_bad/check.log; \
 	grep -q '^FAIL gds: mlsd_tile in .* differs from' $(HANDOFF_WORK)/gds_bad/check.log && \
 	echo "gds.py failed on tests/cases/gds_tile_shape_removed.py, as it must"
+
+# a top that draws one of its own straps twice
+check-handoff-gds-repeat-bad:
+	@mkdir -p $(HANDOFF_WORK)/gds_repeat_bad
+	$(PYTHON_EXE) tests/cases/gds_top_shape_repeated.py $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_WORK)/gds_repeat_bad/top.gds
+	@if $(PYTHON_EXE) flow/handoff/gds.py $(HANDOFF_CELLS) $(HANDOFF_WORK)/gds_repeat_bad/top.gds ascoli_mlsd \
+		$(HANDOFF_WORK)/gds_repeat_bad/out.gds mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds \
+		> $(HANDOFF_WORK)/gds_repeat_bad/check.log 2>&1; then \
+		cat $(HANDOFF_WORK)/gds_repeat_bad/check.log; echo "gds.py passed tests/cases/gds_top_shape_repeated.py"; exit 1; fi; \
+	cat $(HANDOFF_WORK)/gds_repeat_bad/check.log; \
+	grep -q '^FAIL gds: .* drawn more than once in .*[:,] 1 in ascoli_mlsd on 70/0' $(HANDOFF_WORK)/gds_repeat_bad/check.log && \
+	echo "gds.py failed on tests/cases/gds_top_shape_repeated.py, as it must"
 
 # an SDC that still sources a file and uses a variable
 check-handoff-sdc-bad:

@@ -2,7 +2,7 @@
 # Each level's recovery works in a variant of its own that starts from a copy of
 # the closed database, which stays as it was for the [frozen] check. The top's
 # recovery, finish and sign-off read the recovered tile's views and GDS.
-LEAKAGE_SCRIPTS := flow/common/leakage.tcl flow/common/slew_report.tcl flow/common/timing_queries.tcl
+LEAKAGE_SCRIPTS := flow/common/leakage.tcl flow/common/slew_report.tcl flow/common/timing_queries.tcl $(DEF_PATCHES)
 
 TILE_LEAKAGE_VARIANT := $(TILE_VARIANT)_leakage
 TILE_LEAKAGE_RESULTS := $(TILE_WORK)/results/asap7/mlsd_tile/$(TILE_LEAKAGE_VARIANT)
@@ -31,7 +31,7 @@ define leakage_recovery
 	  cp $(1)/6_final.odb $(2)/5_route.odb && cp $(1)/6_final.sdc $(2)/5_route.sdc && \
 	  $(3) $(4) LEAKAGE_SPEF=$(1)/6_final.spef \
 		run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/leakage.tcl RUN_LOG_NAME_STEM=5_4_leakage && \
-	  $(3) do-finish do-gds )
+	  $(3) do-finish && python3 $(DEF_PATCHES) $(2)/6_final.def && $(3) do-gds )
 endef
 
 tile-leakage: tile-final

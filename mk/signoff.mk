@@ -36,4 +36,4 @@ checks-bad:
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-xprop-bad check-scan-bad check-vt-bad check-flat-timing-bad \
 		check-clock-tree-bad check-top-floorplan-bad check-trellis-stages-bad check-top-ir-bad check-tile-power-sources-bad \
 		check-fresh-bad check-flow-guards-bad check-top-grid-bad check-period-count-proof-bad \
-		check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad
+		check-top-view-bad check-handoff-sdc-bad check-handoff-gds-bad check-handoff-gds-repeat-bad

@@ -25,7 +25,7 @@ TOP_BACKEND_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_BACKEND_CORES) DONT_USE_CELLS='$(
 TOP_BACKEND_REPORT := flow/ascoli_mlsd/backend_report.tcl flow/common/report_placed.tcl
 TOP_CTS := flow/ascoli_mlsd/backend_post_cts.tcl flow/ascoli_mlsd/clock_balance.tcl $(TOP_BACKEND_REPORT)
 TOP_ROUTE := flow/ascoli_mlsd/backend_post_global_route.tcl
-TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS)
+TOP_FINAL := flow/ascoli_mlsd/backend_post_final_report.tcl $(TOP_TILE_GDS) $(DEF_PATCHES)
 
 .PHONY: top-cts top-grt top-route top-final top-eco
 
@@ -49,7 +49,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(call top_staged,final,$(TOP_STAMPS)/route $(TOP_FINAL),$(TOP_DONT_USE_LAYOUT) $(subst ',,$(TOP_BACKEND_SETTINGS)),\
-		$(TOP_BACKEND_ORFS) do-finish do-gds)
+		( $(TOP_BACKEND_ORFS) do-finish && python3 $(DEF_PATCHES) $(TOP_RESULTS)/6_final.def && $(TOP_BACKEND_ORFS) do-gds ))
 
 # timing repair on the routed top, in a variant of its own that starts from a copy
 TOP_ECO_VARIANT := $(TOP_VARIANT)_eco
@@ -73,7 +73,7 @@ TOP_ECO_MARGINS ?= ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_VT_HOLD_GUARD=10 E
 	ECO_VT_SLVT=1 ECO_BUFFERS=0 ECO_SLEW_MARGIN=0 ECO_SLEW_SWAP_MARGIN=5 ECO_SETUP_SEQUENCE=vt_extracted
 ECO_AXI_BOUND ?= 10
 TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl flow/common/slew_report.tcl flow/common/timing_queries.tcl \
-	flow/ascoli_mlsd/axi_offset.tcl
+	flow/ascoli_mlsd/axi_offset.tcl $(DEF_PATCHES)
 
 # the AXI offset at three corners: $(1) database, $(2) SDC, $(3) extraction, $(4) tile views, $(5) log
 define axi_offset
@@ -93,4 +93,4 @@ top-eco: top-final
 			run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
 		  $(call axi_offset,$(TOP_ECO_RESULTS)/5_route.odb,$(TOP_ECO_RESULTS)/5_route.sdc,$(TOP_RESULTS)/6_final.spef,$(TOP_TILE_VIEWS),\
 			$(TOP_WORK)/logs/asap7/ascoli_mlsd/$(TOP_ECO_VARIANT)/5_6_axi_offset.log) && \
-		  $(TOP_ECO_ORFS) do-finish do-gds ))
+		  $(TOP_ECO_ORFS) do-finish && python3 $(DEF_PATCHES) $(TOP_ECO_RESULTS)/6_final.def && $(TOP_ECO_ORFS) do-gds ))
