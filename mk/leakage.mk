@@ -67,7 +67,7 @@ LEAKAGE_CHECK_VARS = CHECK_DIR=build/checks_leakage CHECK_TILE_RESULTS=$(TILE_LE
 
 .PHONY: checks-leakage
 checks-leakage:
-	$(MAKE) --no-print-directory -k check-vt check-flat-timing check-clock-tree $(LEAKAGE_CHECK_VARS)
+	$(MAKE) --no-print-directory -k -j3 check-vt check-flat-timing check-clock-tree $(LEAKAGE_CHECK_VARS)
 
 # the hand-off is written from the recovered levels
 HANDOFF_LEAKAGE_VARS = HANDOFF_TILE_RESULTS=$(TILE_LEAKAGE_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_LEAKAGE_VIEWS) \

@@ -28,8 +28,9 @@ signoff-top: tile-views
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT)
 	signoff run signoff/ascoli_mlsd.toml -D variant=$(TOP_SIGNOFF_RESULTS) -j $(SIGNOFF_CORES) --out build/signoff/ascoli_mlsd
 
+# the checks write folders of their own, so three run side by side
 checks:
-	$(MAKE) --no-print-directory -k check-xprop check-scan check-vt check-flat-timing check-clock-tree check-top-floorplan \
+	$(MAKE) --no-print-directory -k -j3 check-xprop check-scan check-vt check-flat-timing check-clock-tree check-top-floorplan \
 		check-trellis-stages check-tile-power-sources check-top-power-sources check-top-grid check-top-ir check-period-count-proof CHECK_TOP_RESULTS=$(TOP_WORK)/results/asap7/ascoli_mlsd/$(TOP_SIGNOFF_RESULTS)
 
 checks-bad:

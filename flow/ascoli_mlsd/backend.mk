@@ -78,10 +78,11 @@ TOP_ECO := flow/common/eco_def.tcl flow/common/eco.tcl flow/common/slew_report.t
 # the AXI offset at three corners: $(1) database, $(2) SDC, $(3) extraction, $(4) tile views, $(5) log
 define axi_offset
 	{ AXI_DB=$(1) AXI_SDC=$(2) AXI_SPEF=$(3) AXI_BOUND=$(ECO_AXI_BOUND) AXI_LAYER_RC=$(PROJECT_DIR)/flow/ascoli_mlsd/layer_rc.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	AXI_SLOW_LIBS='$(call TILE_LIBS,SLOW) $(4)/mlsd_tile_slow.lib' AXI_TYPICAL_LIBS='$(call TILE_LIBS,TC_NLDM) $(4)/mlsd_tile_typical.lib' \
 	AXI_FAST_LIBS='$(call TILE_LIBS,FAST) $(4)/mlsd_tile_fast.lib' \
-		openroad -no_init -no_splash -threads $(TOP_BACKEND_CORES) -exit -log $(5) flow/ascoli_mlsd/axi_offset.tcl > /dev/null \
-		|| { tail -n 5 $(5); false; }; } && grep '^axi_offset' $(5)
+		openroad -no_init -no_splash -threads $(TOP_BACKEND_CORES) -exit flow/ascoli_mlsd/axi_offset.tcl > $(5) 2>&1 \
+		|| { grep -E '^axi_offset|ERROR|^Error' $(5); false; }; } && grep '^axi_offset' $(5)
 endef
 
 top-eco: top-final

@@ -3,44 +3,65 @@
 # flops come out far earlier than the core tree, which reaches across the die
 # and into the tiles. A chain of buffers between the s_axil_aclk pin and the
 # root of its tree brings the mean arrival of the AXI flops to that of the
-# top's core flops, at the slow corner, before timing repair.
-# The chain is of the core tree's flavour (SLVT, the flavour of CTS_BUF_LIST),
-# so that its delay scales across corners as the tree's buffers do. Release
-# 1.0 built it of LVT buffers and trimmed it by flavour at SS alone, and its
-# AXI flops came out 2.8 ps from the core flops at SS and 40.2 ps ahead at FF.
-# An SLVT chain has no faster flavour to trim with, and a slower one would mix
-# flavours again, so the chain is aimed here, by count and then by the size
-# of its buffers, and the ECO only measures it (axi_offset.tcl).
+# top's core flops, before timing repair.
+# The chain is of the core tree's flavour (SLVT), so that its delay scales
+# across corners as the tree's buffers do: release 1.0's LVT chain, trimmed by
+# flavour at SS alone, left the AXI flops 2.8 ps from the core flops at SS and
+# 40.2 ps ahead at FF. On this placement's estimates a chain's delay at FF was
+# 0.583 of its delay at SS with BUFx2_ASAP7_75t_SL, 0.643 with BUFx8, 0.668
+# with BUFx12f and 0.677 with BUFx24, against 0.660 for the core flops' mean
+# arrival, so the chain is of the larger buffers. An SLVT chain has no faster
+# flavour to trim with, and a slower one would mix flavours again, so the
+# chain is aimed here, by count and then by the size of its buffers, and the
+# ECO only measures it (axi_offset.tcl).
 
-# mean arrival of each clock's top flops at a corner, in ps
-proc clock_means {{corner slow}} {
+# mean arrival of each clock's top flops at both corners, in ps
+proc clock_means {} {
   estimate_parasitics -placement
-  return [list [mean_clock_arrival clk $corner] [mean_clock_arrival s_axil_aclk $corner]]
+  set means {}
+  foreach clock {clk s_axil_aclk} {
+    lassign [::clock_arrival::measure $clock] name pins corners
+    foreach corner {slow fast} {
+      dict set means $clock $corner [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return $means
 }
 
-# AXI flops' mean arrival less the aim, at the slow corner
-proc axi_aim_gap {offset_ps} {
-  lassign [clock_means] core axi
-  return [expr {$axi - ($core - $offset_ps)}]
+# The AXI flops' offset from the core flops that routing is expected to give
+# at each corner: the estimate's offset plus the shift from the tree stage to
+# the routed extraction, which the core tree's long wires make (they come out
+# faster once routed, and the chain's cells don't).
+proc predicted_offsets {shifts} {
+  set means [clock_means]
+  set offsets {}
+  foreach corner {slow fast} {
+    dict set offsets $corner [expr {[dict get $means s_axil_aclk $corner] - [dict get $means clk $corner] \
+      + [dict get $shifts $corner]}]
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 }
 
-proc report_axi_root {id what offset_ps} {
-  lassign [clock_means slow] core axi
-  lassign [clock_means fast] fast_core fast_axi
-  utl::info FLW $id [format "%s: core flops %.1f ps, AXI flops %.1f ps (slow mean, %+.1f ps from the aim %.1f ps below the core); at fast %.1f and %.1f ps (%+.1f ps)" \
-    $what $core $axi [expr {$axi - ($core - $offset_ps)}] $offset_ps $fast_core $fast_axi [expr {$fast_axi - $fast_core}]]
+proc report_axi_root {id what shifts} {
+  set means [clock_means]
+  set line $what
+  foreach corner {slow fast} {
+    set core [dict get $means clk $corner]
+    set axi [dict get $means s_axil_aclk $corner]
+    append line [format "; %s: core flops %.1f ps, AXI flops %.1f ps, %+.1f ps, %+.1f ps once routed" \
+      $corner $core $axi [expr {$axi - $core}] [expr {$axi - $core + [dict get $shifts $corner]}]]
+  }
+  utl::info FLW $id $line
 }
 
-# The chain aims offset_ps below the core tree's placement estimate: the
-# routed shift that the fifth pass measured with an SLVT chain of the same
-# buffer, balanced to 1.2 ps on estimates (AXI 475.5 against core 474.3 ps)
-# and 29.3 ps late on its routed tree (455.9 against 426.6 ps), a shift of
-# 28.1 ps, since the core tree's long wires come out faster once routed and
-# the chain's cells don't. Buffers are added while the AXI flops are earlier
-# than the aim, and the last one stays only if it brings them nearer. Then
-# each buffer from the tail up takes the size of trim_cells that brings the
-# AXI flops nearest the aim, a few ps a step.
-proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
+# Buffers are added at the root while they bring the worst predicted offset
+# of the two corners down, and the last one goes again if it did not. Then
+# each of the last trim_depth buffers takes the size of trim_cells that gives
+# the smallest worst offset, a few ps a step.
+proc balance_axi_root {buffer_cell trim_cells trim_depth shifts {limit 40}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set master [$db findMaster $buffer_cell]
@@ -55,10 +76,10 @@ proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
   }
   set location [list [expr {([$box xMin] + [$box xMax]) / 2}] $top_row]
 
-  report_axi_root 950 "before the AXI root chain" $offset_ps
-  set gap [axi_aim_gap $offset_ps]
-  if {$gap >= 0} {
-    utl::error FLW 962 [format "the AXI flops are %.1f ps later than the aim without a chain" $gap]
+  report_axi_root 950 "before the AXI root chain" $shifts
+  set offsets [predicted_offsets $shifts]
+  if {[dict get $offsets slow] >= 0 || [dict get $offsets fast] >= 0} {
+    utl::error FLW 962 "the AXI flops are later than the core flops without a chain: $offsets"
   }
 
   # the tree's own root moves behind the chain: root -> buffer 1 -> ... -> buffer n -> tail
@@ -71,7 +92,8 @@ proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
   set chain {}
   set links {}
   set feed $root
-  while {$gap < 0 && [llength $chain] < $limit} {
+  set worst [worst_offset $offsets]
+  while {[llength $chain] < $limit} {
     set count [expr {[llength $chain] + 1}]
     if {$count > 1} {
       # the last buffer so far now drives a link to the new one
@@ -88,33 +110,32 @@ proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
     [$last findITerm A] connect $feed
     [$last findITerm Y] connect $tail
     lappend chain $last
-    set previous $gap
-    set gap [axi_aim_gap $offset_ps]
+    set trial [worst_offset [predicted_offsets $shifts]]
+    if {$trial >= $worst} break
+    set worst $trial
   }
-  if {$gap < 0} {
-    utl::error FLW 963 [format "the AXI flops are still %.1f ps earlier than the aim after %d buffers" [expr {-$gap}] $limit]
+  if {[llength $chain] == $limit} {
+    utl::error FLW 963 "the AXI root chain reached $limit buffers"
   }
-  # the last buffer goes again if the AXI flops were nearer the aim without it
-  if {[llength $chain] > 1 && abs($previous) < abs($gap)} {
+
+  # the last buffer goes again: it did not bring the worst offset down
+  if {[llength $chain] > 1} {
     set last [lindex $chain end-1]
-    set link [lindex $links end]
     [$last findITerm Y] disconnect
     [[lindex $chain end] findITerm A] disconnect
     [[lindex $chain end] findITerm Y] disconnect
     odb::dbInst_destroy [lindex $chain end]
-    odb::dbNet_destroy $link
+    odb::dbNet_destroy [lindex $links end]
     [$last findITerm Y] connect $tail
     set chain [lrange $chain 0 end-1]
-    set gap [axi_aim_gap $offset_ps]
   }
-  report_axi_root 951 "[llength $chain] $buffer_cell in the AXI root" $offset_ps
+  report_axi_root 951 "[llength $chain] $buffer_cell in the AXI root" $shifts
 
   # trim by size within the flavour, from the tail up
   set trims 0
-  foreach inst [lreverse $chain] {
-    if {abs($gap) < 0.5} break
+  foreach inst [lrange [lreverse $chain] 0 [expr {$trim_depth - 1}]] {
     set best [$inst getMaster]
-    set best_gap $gap
+    set best_worst $worst
     foreach cell $trim_cells {
       set other [$db findMaster $cell]
       if {$other eq "NULL"} {
@@ -122,23 +143,23 @@ proc balance_axi_root {buffer_cell trim_cells offset_ps {limit 40}} {
       }
       if {$other eq [$inst getMaster]} continue
       $inst swapMaster $other
-      set trial [axi_aim_gap $offset_ps]
-      if {abs($trial) < abs($best_gap)} {
+      set trial [worst_offset [predicted_offsets $shifts]]
+      if {$trial < $best_worst} {
         set best $other
-        set best_gap $trial
+        set best_worst $trial
       }
     }
     $inst swapMaster $best
-    if {$best_gap != $gap} {
+    if {$best_worst < $worst} {
       incr trims
     }
-    set gap $best_gap
+    set worst $best_worst
   }
   set sizes {}
   foreach inst $chain {
     dict incr sizes [[$inst getMaster] getName]
   }
-  report_axi_root 966 "AXI root after $trims size trims, [llength $chain] buffers ($sizes)" $offset_ps
+  report_axi_root 966 "AXI root after $trims size trims, [llength $chain] buffers ($sizes)" $shifts
 }
 
 # A register far from its leaf buffer joins the nearest leaf buffer of the
