@@ -1,7 +1,7 @@
 Ascoli-MLSD design review
 =========================
 
-The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis. C1 to C7 are the faults that the review of the first full pass to sign-off found in the flow, the own checks and the records, C8 covers the leakage recovery's guards, and C9 the bound to which the top's new timing views are read back.
+The plan of Ascoli-MLSD was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification states the result. Findings R1 to R14 come from that review. The changes made for them were reviewed in the same way, which gave cases S1 to S4. D1 and D2 are later changes that came from the first synthesis. C1 to C7 are the faults that the review of the first full pass to sign-off found in the flow, the own checks and the records, C8 covers the leakage recovery's guards, and C9 the bound to which the top's new timing views are read back. H1 to H7 are the faults that a review of release 1.0 against its use at chip integration found, and G3 is the case of the plan that H3's fix raises.
 
 The last column names the run that shows each fix. Runs of the top testbench ``ascoli_mlsd_tb`` are selected with ``+test=NAME``, and runs of the tile testbench ``mlsd_tile_tb`` likewise. A case counts as covered only once that run passes, and runs/ records the result. R11 is measured on the routed top, where M4 at the middle of the spine (55%) is above the 40% aim.
 
@@ -159,3 +159,43 @@ The last column names the run that shows each fix. Runs of the top testbench ``a
      - moderate
      - The bound follows the same rule, the largest shift plus 10 ps rounded up to 5 ps, taken on the top that is handed off: 70 ps and 180 ps (``mk/handoff.mk``). The cause, one clock-to-output arc an output taken from its latest path, is a limit of the view, and the integration notes say that hold at the outputs is closed with flat timing.
      - ``make check-top-view`` in the release run (57.2 ps and 165.2 ps at slow, 31.9 ps and 84.5 ps at fast); ``make check-top-view-bad`` (the recovered top's slow view given as its fast one) still fails, at -484.5 ps of setup and +475.5 ps of hold from flat timing.
+   * - H1
+     - The top's Liberty views, written by ``write_timing_model`` from the recovered top, read back optimistic by 57.2 ps at setup (``s_axil_araddr[6]``) and 165.2 ps at hold (``s_axil_arready``) at the slow corner, and the read-back bounds had been widened to 70 ps and 180 ps after the recovered top failed the first ones. The chip times its four instances with these views.
+     - serious
+     - The views are written from the timer's own paths in flat timing of the signed-off netlists and extraction (``flow/handoff/top_model.tcl``), a late library for setup and an early one for hold at each corner, every arc counted from the pins. The input checks had been taken at an ideal edge and each output's one arc from its latest path. The bound, at most 10 ps optimistic and 30 ps pessimistic, is stated in the specification ("Hand-off views") before the run and is not derived from it.
+     - ``make check-top-view`` in the release 1.1 run, every port in ``func`` and ``shift`` at slow, typical and fast; ``make check-top-view-bad`` (the slow views read at the fast corner, and the late view read for hold).
+   * - H2
+     - The top had no timing view of ``shift``, so the chip could not time its scan shift at the block's ports.
+     - moderate
+     - Views of ``shift`` at the three corners, written and read back as those of ``func``, with ``scan_en`` free as in flat timing.
+     - ``make check-top-view`` in the release 1.1 run; the manifest and the integration notes list the twelve libraries.
+   * - H3
+     - The AXI flops were 2.8 ps from the core flops at SS and 40.2 ps ahead at FF, because the AXI root's chain was ``BUFx2_ASAP7_75t_L`` under a core tree of SLVT cells and the ECO trimmed it by flavour at SS alone.
+     - serious
+     - The chain is of SLVT buffers, and of ``BUFx16f``, whose delay scales from SS to FF as the core flops' arrival does (0.673 against 0.660), where an SLVT ``BUFx2`` chain still left FF 24 ps from SS. It is aimed at the tree stage at both corners by the routed shifts measured on the same placement, and trimmed by size within SLVT. The ECO measures the offset at SS, TT and FF and stops beyond 10 ps; ``make check-clock-tree`` reports it at the three corners and fails beyond 10 ps.
+     - The ECO's offset step and ``make check-clock-tree`` in the release 1.1 run; ``make check-clock-tree-bad`` (the AXI clock 25 ps late at its pin).
+   * - G3
+     - An AXI chain of the core tree's SLVT cells can no longer be trimmed by a faster flavour, and a trim to slower flavours mixes them again, which is how release 1.0 came to 2.8 ps at SS and 40.2 ps at FF.
+     - serious
+     - As H3: aimed at the tree stage by the measured routed shifts, trimmed by count and by size within SLVT, never by flavour; the ECO stops beyond 10 ps at any of SS, TT and FF.
+     - As H3.
+   * - H4
+     - The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins was "not yet set", so the chip had no figure for the two pins' relative arrival.
+     - moderate
+     - Flat timing reports the crossings between the two clocks and how far ``s_axil_aclk`` may move each way with every check met. The integration notes state the tolerance, and ``make check-flat-timing`` runs both modes at both corners with ``s_axil_aclk`` that far early and that far late (``tests/cases/flat_timing_axi_early.sdc``, ``flat_timing_axi_late.sdc``).
+     - ``make checks`` and ``make checks-leakage`` in the release 1.1 run.
+   * - H5
+     - The top's GDS drew 12,592 standard-cell shapes twice: the flow's merge read the tile's GDS, with its own copy of every standard cell, into a layout that already held them. The router also writes some patches twice into a net's wire (87 in the tile).
+     - moderate
+     - ``flow/handoff/gds.py`` rebuilds each standard cell from the kit's GDS and the tile's cells from the tile's own GDS, and fails on any shape or instance drawn twice outside the kit's cells. The final DEF of each level loses the router's repeated patches before the GDS is streamed from it (``flow/common/def_patches.py``).
+     - ``make handoff`` in the release 1.1 run; ``make check-handoff-gds-repeat-bad`` (a top that draws an M7 strap twice).
+   * - H6
+     - A plain ``make signoff`` ran at 6, 4 and 10 threads while the recorded figures came from 8, 12 and 12, and the flow's results depend on the thread count.
+     - moderate
+     - The defaults are 8, 12 and 12 (``NUM_CORES``, ``TOP_CORES``, ``TOP_BACKEND_CORES``) and 14 for sign-off, and the README says that the figures repeat only at those counts.
+     - The release 1.1 run, one ``make signoff`` at the defaults.
+   * - H7
+     - The leakage configuration gave the closed top's leakage as 0.04503 mW where sign-off measured 0.04555 mW, and the recovery repeated two procedures of the timing ECO.
+     - minor
+     - The comment gives the measured figure, and ``flow/common/timing_queries.tcl`` holds ``worst_path_slack`` and ``vt_split`` for both.
+     - The tile's recovery gave the same figures as release 1.0 (leakage 0.01851 mW, SIGNOFF PASS ``mlsd_tile-leakage``) in a trial build; the release 1.1 run for both levels.

@@ -478,7 +478,29 @@ The top's flops and the AXI flops are balanced to the tile flops. At the budget 
      - ``make check-clock-tree``, tile alone
      - 20.1 ps (13.0 ps at the fast corner)
 
-The tree builder balances each clock alone. It puts the 16 tile clock pins on a tree of their own, two to a leaf buffer (``-macro_clustering_size 2``): with its own grouping of four to a leaf, up to 127 um from each pin, the tiles' clock gates saw 143 to 230 ps of clock slew at SS in flat timing, against 49 ps in the tile's own sign-off; with two, 62 to 85 ps (run record "Top fifth pass"). Its leaves pair neighbouring tiles of a row, not a column's two tiles as the trunk above describes. A register more than 55 um from its leaf buffer is moved to the nearest leaf of its tree. The tree builder clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops. ``flow/ascoli_mlsd/clock_balance.tcl`` therefore adds ``BUFx2_ASAP7_75t_L`` buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree, until the mean arrival of the AXI flops at the slow corner lies 28.1 ps below that of the top's core flops. The offset is the shift that routing gave the fifth pass, whose chain had been balanced to the core flops at the tree stage (AXI 475.5 ps against core 474.3 ps) and came out 29.3 ps late on the routed database (455.9 ps against 426.6 ps). The scripted ECO then trims the chain on the routed extraction. It swaps the chain's buffers one flavour at a time, faster where the AXI flops are late and slower where they are early, until their mean arrival lies within 3 ps of the core flops' (``ECO_AXI_TOLERANCE``), and it reports the figures before and after.
+The tree builder balances each clock alone. It puts the 16 tile clock pins on a tree of their own, two to a leaf buffer (``-macro_clustering_size 2``): with its own grouping of four to a leaf, up to 127 um from each pin, the tiles' clock gates saw 143 to 230 ps of clock slew at SS in flat timing, against 49 ps in the tile's own sign-off; with two, 62 to 85 ps (run record "Top fifth pass"). Its leaves pair neighbouring tiles of a row, not a column's two tiles as the trunk above describes. A register more than 55 um from its leaf buffer is moved to the nearest leaf of its tree. The tree builder clocks the tile pins earlier by the internal insertion that the tile's view gives, and leaves the AXI tree's 293 flops far ahead of the core flops (213.3 ps against 474.3 ps at SS on placement estimates, 135.6 ps against 313.1 ps at FF). ``flow/ascoli_mlsd/clock_balance.tcl`` therefore puts a chain of buffers at the AXI tree's root, between the ``s_axil_aclk`` pin and the tree. The synchronous crossings need the two trees to match at every corner, not at SS alone, so the chain must scale across corners as the core tree does:
+
+.. list-table:: Delay of a 16-buffer chain at FF against SS, placement estimates of the same placement
+   :header-rows: 1
+
+   * - Chain
+     - FF / SS
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.480
+   * - ``BUFx2_ASAP7_75t_L`` (release 1.0)
+     - 0.533
+   * - ``BUFx2_ASAP7_75t_SL``
+     - 0.583
+   * - ``BUFx8_ASAP7_75t_SL``
+     - 0.643
+   * - ``BUFx16f_ASAP7_75t_SL``
+     - 0.673
+   * - ``BUFx24_ASAP7_75t_SL``
+     - 0.677
+   * - Mean arrival of the core flops
+     - 0.660
+
+The chain is of ``BUFx16f_ASAP7_75t_SL``, the core tree's flavour. The core tree's long wires come out faster once routed, and the chain's cells do not, so the offset moves from the tree stage to the routed extraction. With 16 ``BUFx2_ASAP7_75t_SL`` on the same placement it moved by +26.3 ps at SS and +14.7 ps at FF (from -27.9 ps and -40.6 ps at the tree stage to -1.6 ps and -25.9 ps routed, -15.9 ps at TT). The tree stage adds buffers while they lower the larger of the two predicted routed offsets, the offset on placement estimates plus that shift at each corner, and then gives each of the last six buffers the size among ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (all SLVT) that lowers it further. A slower flavour is never used to trim, since it would scale differently again. The scripted ECO leaves the chain as it is, and after its swaps measures the offset of the AXI flops' mean arrival from the core flops' at SS, TT and FF on the flow's extraction (``flow/ascoli_mlsd/axi_offset.tcl``). It stops with an error where any corner lies beyond 10 ps, and ``make check-clock-tree`` reports the same offset in flat timing at the three corners and fails beyond 10 ps.
 
 .. list-table:: Clock trees of the routed top (variant ``spine``, slow corner)
    :header-rows: 1
@@ -733,8 +755,8 @@ The chip times each of its four instances of the block with the top's timing vie
      - earliest path from the clock pin
    * - Input capacitance
      - the port net's pins and wire
-     - the port net's pins
+     - none
 
-The arcs contain the block's own 5% derates, so the chip's timer must not derate the instance again. An input's checks hold at the transition that the constraints' ``BUFx4_ASAP7_75t_R`` driver gives it. A path from an input straight to an output stops the writer, since the views carry no such arc.
+The arcs are taken from flat timing of the top's and the tile's signed-off netlists and extraction, so a tile's paths are those of its netlist, not of its view. They contain the block's own 5% derates, so the chip's timer must not derate the instance again. An input's checks hold at the transition that the constraints' ``BUFx4_ASAP7_75t_R`` driver gives it. A driver sees less than the whole wire of a port through the wire's resistance, so the late view's lumped capacitance makes the chip's driver slower than it is, which is safe for setup, and the early view's none makes it faster, which is safe for hold. A path from an input straight to an output stops the writer, since the views carry no such arc.
 
-``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode, with each port delay moved from its reference register to the clock pin by flat timing's arrivals there, and compares every port's setup and hold slack with flat timing's on the same netlist and extraction. A view slack may lie at most 10 ps above flat timing's (optimistic) and at most 30 ps below it (pessimistic), at every port, mode and corner. The pessimism comes from the lumped input capacitance, which makes the constraints' driver slower into the late view than into the port's real wire: on the tile, whose views were written the same way as a trial, it reached 13.3 ps at the slow corner (``ref_levels[109]``, 6.2 fF).
+``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's on the same netlists and extraction. The view's arcs are compared from the pins: each input gets flat timing's arrival at its pin, each clock flat timing's arrival at its pin, and each output delay moves from its reference register to the clock pin by flat timing's arrivals. A view slack may lie at most 10 ps above flat timing's (optimistic) and at most 30 ps below it (pessimistic), at every port, mode and corner. A port held by the mode's case analysis (``scan_en`` in ``func``) is left out.

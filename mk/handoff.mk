@@ -70,16 +70,20 @@ handoff-tile:
 	$(call handoff_sdc,mlsd_tile,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TILE),\
 		$(call HANDOFF_KIT_LIBS,slow),$(call HANDOFF_KIT_LIBS,fast),$(HANDOFF_TILE))
 
-# late and early timing models of one corner and mode, each in a session of
-# its own, the six side by side
+# late and early timing models of one corner and mode, each in a flat session
+# of its own on the handed-off netlists and extraction, the three corners of a
+# mode side by side (each session holds about 8 GB)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_VIEW_THREADS ?= 2
+HANDOFF_VIEW_THREADS ?= 4
 define top_view
-	( HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
-	HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(1))' HANDOFF_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(if $(filter fast,$(1)),FF,SS).spef \
-		openroad -no_init -no_splash -threads $(HANDOFF_VIEW_THREADS) -exit -log $(HANDOFF_WORK)/views/$(2)_$(1).log \
-		flow/handoff/top_model.tcl > /dev/null || { tail -n 20 $(HANDOFF_WORK)/views/$(2)_$(1).log; exit 1; } ) & pids="$$pids $$!";
+	( HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_LEF=$(HANDOFF_TOP)/ascoli_mlsd.lef FLAT_DESIGN=ascoli_mlsd FLAT_BLOCK=mlsd_tile \
+	FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_LIBS='$(call HANDOFF_KIT_LIBS,$(1))' \
+	FLAT_NETLISTS='$(HANDOFF_TOP)/ascoli_mlsd.v $(HANDOFF_TILE)/mlsd_tile.v' \
+	FLAT_SPEF=$(HANDOFF_TOP)/ascoli_mlsd_$(call VIEW_RC,$(1)).spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE)/mlsd_tile_$(call VIEW_RC,$(1)).spef \
+	FLAT_REPORTS=$(HANDOFF_WORK)/views/$(2)_$(1) \
+		sta -no_init -no_splash -threads $(HANDOFF_VIEW_THREADS) -exit flow/handoff/top_model.tcl \
+		> $(HANDOFF_WORK)/views/$(2)_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views/$(2)_$(1).log; exit 1; } ) & pids="$$pids $$!";
 endef
 
 # top
@@ -94,11 +98,11 @@ handoff-top:
 		mlsd_tile=$(HANDOFF_TILE_RESULTS)/6_final.gds
 	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_TOP) \
 		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/views/lef.log flow/handoff/views.tcl
-	status=0; pids=; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner),$(mode)))) \
-	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
-	grep -h FLW-0972 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/$(mode)_$(corner).log))
 	cp $(HANDOFF_SIGNOFF_TOP)/layout/final.v $(HANDOFF_TOP)/ascoli_mlsd.v
 	$(call handoff_parasitics,$(HANDOFF_SIGNOFF_TOP),ascoli_mlsd,$(HANDOFF_TOP))
+	$(foreach mode,$(HANDOFF_MODES),status=0; pids=; $(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner),$(mode))) \
+		for pid in $$pids; do wait $$pid || status=1; done; [ $$status = 0 ] || exit 1;)
+	grep -h '^top_model:' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/$(mode)_$(corner).log))
 	$(call handoff_sdc,ascoli_mlsd,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SIGNOFF_TOP),\
 		$(call HANDOFF_TOP_LIBS,slow),$(call HANDOFF_TOP_LIBS,fast),$(HANDOFF_TOP))
 

@@ -39,15 +39,24 @@ if {$side eq "flat"} {
     puts $file [list reference [lindex [split $key ,] 0] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
+  # each input's arrival at its pin under the budgets, latest and earliest
+  foreach port [all_inputs -no_clocks] {
+    set pin [sta::get_port_pin $port]
+    set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    puts $file [list pin [get_full_name $port] $late $early]
+  }
+
+  each_port {
+    puts $file [list $direction $port {*}[port_slacks $port]]
+  }
+
   # each clock port's own arrival, late and early
   source flow/handoff/clock_port_arrival.tcl
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set port [get_full_name [get_property $clock sources]]
     puts $file [list clock $name $port {*}[clock_port_arrival $name $port $::env(FLAT_REPORTS)]]
-  }
-  each_port {
-    puts $file [list $direction $port {*}[port_slacks $port]]
   }
   close $file
   puts "check_top_view: flat $corner: [llength [all_inputs -no_clocks]] inputs and [llength [all_outputs]] outputs written to $table"
@@ -111,11 +120,14 @@ set flat [dict create]
 set references [dict create]
 set clock_pins [dict create]
 set clock_ports [dict create]
+set input_pins [dict create]
 set file [open $table]
 foreach line [split [string trim [read $file]] "\n"] {
   lassign $line kind name latest earliest
   if {$kind eq "reference"} {
     dict set references $name [list $latest $earliest]
+  } elseif {$kind eq "pin"} {
+    dict set input_pins $name [list $latest $earliest]
   } elseif {$kind eq "clock"} {
     lassign $line kind name port latest earliest
     dict set clock_pins $name [list $latest $earliest]
@@ -127,11 +139,12 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 
 # The hand-off SDC, with each port delay that counts from a register inside
-# the top moved onto the clock's pin. The timer takes a reference pin's latest
-# arrival for -max and its earliest for -min, at inputs and outputs alike, and
-# the view's arcs count from the clock's arrival at its pin, which in flat
-# timing is its driving cell's delay: early where the clock captures, late
-# where it launches.
+# the top moved onto the clock's pin. An input's delay becomes flat timing's
+# arrival at its pin, so that the view's checks are compared from the pins.
+# An output's counts from the reference register's latest arrival for -max
+# and its earliest for -min, as the timer takes a reference pin. The view's
+# arcs count from each clock's arrival at its pin, which in flat timing is its
+# driving cell's delay: early where the clock captures, late where it launches.
 set file [open $::env(VIEW_SDC)]
 set sdc_lines [split [read $file] "\n"]
 close $file
@@ -156,7 +169,12 @@ foreach line $sdc_lines {
     lassign [dict get $clock_pins $clock] pin_late pin_early
     set max [string match "* -max *" " $before $after "]
     if {$direction eq "input"} {
-      set delay [expr {$max ? $delay + $latest - $pin_early : $delay + $earliest - $pin_late}]
+      if {![regexp {\[get_ports \{([^\}]*)\}\]\s*$} $after -> port] || ![dict exists $input_pins $port]} {
+        puts "FAIL check_top_view $corner: no arrival of flat timing at the input of: $line"
+        exit 1
+      }
+      lassign [dict get $input_pins $port] input_late input_early
+      set delay [expr {$max ? $input_late - $pin_early : $input_early - $pin_late}]
     } else {
       set delay [expr {$max ? $delay - $latest + $pin_late : $delay - $earliest + $pin_early}]
     }
@@ -171,17 +189,14 @@ set file [open $constraints w]
 puts $file [join $kept "\n"]
 close $file
 
-# The clock pins get no driving cell, since the chip's tree sets their
-# arrival and the port delays above count from it. The view's arcs carry the
-# block's derates, which the chip's timer must not apply to the instance again.
+# The ports get no driving cell: the input delays above carry flat timing's
+# arrival at each pin, so that the view's arcs are compared from the pins, and
+# the chip's tree sets the clocks' arrival at theirs. The late view's input
+# capacitance, the whole net's, slows a chip driver beyond what flat timing
+# gives, and the early view's, none, speeds it up. The arcs carry the block's
+# derates, which the chip's timer must not apply to the instance again.
 rename set_driving_cell view_set_driving_cell
-proc set_driving_cell {args} {
-  set ports [lindex $args end]
-  set kept [lmap port $ports {expr {[dict exists $::clock_ports [get_full_name $port]] ? [continue] : $port}}]
-  if {[llength $kept]} {
-    view_set_driving_cell {*}[lrange $args 0 end-1] $kept
-  }
-}
+proc set_driving_cell {args} {}
 
 # scan_en stays free in shift, as in flat timing
 if {$mode eq "shift"} {

@@ -1,11 +1,12 @@
 # Arrival at a clock port, its driving cell's share, late and early in ps.
 # The timer's arrival property leaves out clock arrivals, so it is read off
-# the worst paths of the clock: the launch clock's (in) line is the late one
-# and the capture clock's the early one.
+# the worst register to register paths of the clock: the launch clock's (in)
+# line is the late one and the capture clock's the early one. The search is
+# filtered, so it must come after every pin property query of the session.
 proc clock_port_arrival {clock port work} {
   set report [file join $work .clock_paths_$clock.rpt]
   report_checks -path_delay max -format full_clock_expanded -group_path_count 20 -endpoint_path_count 1 \
-    -path_group $clock -digits 4 > $report
+    -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_group $clock -digits 4 > $report
   set file [open $report]
   set text [read $file]
   close $file

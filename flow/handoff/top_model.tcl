@@ -1,21 +1,30 @@
 # Late and early timing models of the top for one corner and mode, written
-# from the timer's own paths. write_timing_model gave each output one arc from
-# its latest path and each input a check at an ideal edge, so the chip's timer
-# read the views up to 57 ps optimistic in setup and 165 ps in hold.
-set corner $::env(HANDOFF_CORNER)
-set mode $::env(HANDOFF_MODE)
+# from the timer's own paths in flat timing of the top and tile netlists with
+# their extraction. write_timing_model gave each output one arc from its
+# latest path and each input a check at an ideal edge, so the chip's timer
+# read the views up to 57 ps optimistic in setup and 165 ps in hold. The
+# design read with the tiles' own views instead gave hold into a tile's scan
+# input 48 ps optimistic at the slow corner, where the tile's slow view is
+# written at a 150 ps input transition.
 set views $::env(HANDOFF_VIEWS)
-
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
+proc fail {message} {
+  puts "FAIL top_model: $message"
+  exit 1
 }
-read_db $::env(HANDOFF_DB)
-set block [ord::get_db_block]
-set design [$block getName]
-set spef $::env(HANDOFF_SPEF)
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-read_spef $spef
-sta::set_path_divider /
+set ::env(FLAT_SDC) ""
+source scripts/flat_session.tcl
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] loaded drivers without parasitics, e.g. [lindex $unannotated 0]"
+}
+set spef $::env(FLAT_SPEF)
+
+# outline from the abstract
+set file [open $::env(HANDOFF_LEF)]
+set lef [read $file]
+close $file
+if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> width height]} {
+  fail "no SIZE in $::env(HANDOFF_LEF)"
+}
 
 # clocks, derates, drivers and loads of the mode
 # The arcs count from the clock pins, so the model carries no uncertainty and
@@ -44,17 +53,23 @@ set clock_ports [lmap clock $clocks {get_full_name [get_property [get_clocks $cl
 set inputs [lsort -dictionary [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
 set outputs [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]]
 
-proc ps {seconds} {
-  return [expr {$seconds * 1e12}]
-}
-
-# Arrivals at the ports, each driver's share, taken before the path searches:
-# an arrival query after a filtered search crashed the timer (Tag::cmp in
-# deleteFilteredArrivals).
+# Per clock: the port delays of that clock alone and the crossings to the
+# other clock false, so that every port's slack is that of launch and capture
+# on one clock, one period for setup and none for hold. The slacks are pin
+# properties of the ports: a search per port took over 17 minutes a session in
+# flat timing, and an arrival query after a filtered search crashed the timer
+# (Tag::cmp in deleteFilteredArrivals), so the one search runs last.
 foreach clock $clocks {
-  set_input_delay 0 -clock $clock -add_delay [get_ports $inputs]
+  foreach other $clocks {
+    if {$other ne $clock} {
+      set_false_path -from [get_clocks $clock] -to [get_clocks $other]
+    }
+  }
 }
+set_input_delay 0 -clock [lindex $clocks 0] [get_ports $inputs]
 sta::worst_slack_cmd max
+
+# arrivals at the inputs, each driver's share
 set arrival {}
 foreach port $inputs {
   set pin [sta::get_port_pin [get_ports $port]]
@@ -64,10 +79,41 @@ foreach port $inputs {
     }
   }
 }
+
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e9}]
+}
+set slacks {}
+set slews {}
+foreach clock $clocks {
+  foreach other $clocks {
+    unset_input_delay -clock $other [get_ports $inputs]
+    unset_output_delay -clock $other [get_ports $outputs]
+  }
+  set_input_delay 0 -clock $clock [get_ports $inputs]
+  set_output_delay 0 -clock $clock [get_ports $outputs]
+  sta::worst_slack_cmd max
+  foreach port [concat $inputs $outputs] {
+    set pin [sta::get_port_pin [get_ports $port]]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set slack [get_property $pin slack_${side}_$edge]
+        if {[timed $slack]} {
+          dict set slacks $port $clock $side $edge $slack
+          if {$port in $outputs} {
+            dict set slews $side $port $clock $edge [get_property $pin slew_${side}_$edge]
+          }
+        }
+      }
+    }
+  }
+}
+
+# each clock's own arrival at its pin
 source flow/handoff/clock_port_arrival.tcl
 foreach clock $clocks clock_port $clock_ports {
   if {[catch {clock_port_arrival $clock $clock_port $views} found]} {
-    utl::error FLW 973 $found
+    fail $found
   }
   lassign $found late early
   dict set arrival $clock_port max rise $late
@@ -78,82 +124,66 @@ proc pin_arrival {port side edge} {
 }
 
 # a port straight through to a port would need an arc of its own
-foreach clock $clocks {
-  set_output_delay 0 -clock $clock -add_delay [get_ports $outputs]
-}
 set through [find_timing_paths -from [get_ports $inputs] -to [get_ports $outputs] -path_delay min_max -group_path_count 1]
 if {[llength $through]} {
   set path_end [lindex $through 0]
-  utl::error FLW 970 "$design: a combinational path from [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]], which the model cannot carry"
+  fail "$design: a combinational path from [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]], which the model cannot carry"
 }
 
-# Per clock: the port delays of that clock alone, so that every path is
-# timed launch to capture on the same clock, one period for setup and none
-# for hold. An input's check counts from its own pin to the clock pin, the
-# two drivers' delays left out; an output's delay counts from the clock pin,
-# at the load of the constraints. Output loads stay as the constraints set
-# them: after set_load the timer gave the same arrival at 2, 5 and 10 fF on
-# detailed parasitics, and another at 10 fF after a smaller load.
+# An input's check counts from its own pin to the clock pin, the two drivers'
+# delays left out; an output's delay counts from the clock pin, at the load of
+# the constraints. With no uncertainty and port delays of 0, an input's setup
+# slack is the period less its data path and setup plus the capture clock's
+# latency, and an output's hold slack is its earliest arrival. Output loads
+# stay as the constraints set them: after set_load the timer gave the same
+# arrival at 2, 5 and 10 fF on detailed parasitics, and another at 10 fF
+# after a smaller load.
 set setup {}
 set hold {}
 set late {}
 set early {}
-set slews {}
 foreach clock $clocks clock_port $clock_ports {
-  foreach other $clocks {
-    unset_input_delay -clock $other [get_ports $inputs]
-    unset_output_delay -clock $other [get_ports $outputs]
-  }
-  set_input_delay 0 -clock $clock [get_ports $inputs]
-  set_output_delay 0 -clock $clock [get_ports $outputs]
   set period [get_property [get_clocks $clock] period]
   set clock_early [pin_arrival $clock_port min rise]
   set clock_late [pin_arrival $clock_port max rise]
-
-  foreach port $inputs {
-    foreach edge {rise fall} {
-      set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay max] 0]
-      if {$path_end ne ""} {
-        set data [expr {[ps [$path_end data_arrival_time]] - [pin_arrival $port max $edge]}]
-        dict set setup $port $clock $edge [expr {$data + $period - [ps [$path_end data_required_time]] + $clock_early}]
-      }
-      set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay min] 0]
-      if {$path_end ne ""} {
-        set data [expr {[ps [$path_end data_arrival_time]] - [pin_arrival $port min $edge]}]
-        dict set hold $port $clock $edge [expr {[ps [$path_end data_required_time]] - $data - $clock_late}]
-      }
-    }
-  }
-
-  foreach port $outputs {
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set path_end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side] 0]
-        if {$path_end eq ""} continue
-        set delay [expr {[ps [$path_end data_arrival_time]] - [pin_arrival $clock_port $side rise]}]
-        dict set [expr {$side eq "max" ? "late" : "early"}] $port $clock $edge $delay
-        dict set slews $side $port $clock $edge [get_property [sta::get_port_pin [get_ports $port]] slew_${side}_$edge]
+  foreach port [concat $inputs $outputs] {
+    if {![dict exists $slacks $port $clock]} continue
+    dict for {side edges} [dict get $slacks $port $clock] {
+      dict for {edge slack} $edges {
+        if {$port in $inputs && $side eq "max"} {
+          dict set setup $port $clock $edge [expr {$period - $slack - [pin_arrival $port max $edge] + $clock_early}]
+        } elseif {$port in $inputs} {
+          dict set hold $port $clock $edge [expr {[pin_arrival $port min $edge] - $slack - $clock_late}]
+        } elseif {$side eq "max"} {
+          dict set late $port $clock $edge [expr {$period - $slack - $clock_late}]
+        } else {
+          dict set early $port $clock $edge [expr {$slack - $clock_early}]
+        }
       }
     }
   }
 }
 
 # Input capacitance of each port: in the late view its net's pins and wire,
-# the larger of the rise and fall figures, and in the early view its pins
-# alone, the smaller figure. A driver sees less than the whole wire through its
-# resistance, so the late view delays the driver and the early view hastens it.
+# the larger of the rise and fall figures, and none in the early view. A
+# driver sees less than the whole wire through its resistance (flat timing gave
+# the constraints' driver 1.3 ps into a tile input whose lumped 6.2 fF gave
+# 13.3 ps, and pins alone still gave some AXI inputs 2.8 ps too late for hold),
+# so the late view slows the chip's driver and the early view hastens it.
 proc port_capacitance {port side} {
+  if {$side eq "min"} {
+    return 0.0
+  }
   set report [file join $::views .port_net.rpt]
   report_net -digits 4 $port > $report
   set file [open $report]
   set text [read $file]
   close $file
   file delete $report
-  set kind [expr {$side eq "max" ? "Total" : "Pin"}]
-  if {![regexp "$kind capacitance:\\s+(\[0-9.\]+)(?:-(\[0-9.\]+))?" $text -> low high]} {
-    utl::error FLW 971 "no [string tolower $kind] capacitance in report_net of $port"
+  if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    fail "no total capacitance in report_net of $port"
   }
-  return [expr {$side eq "max" && $high ne "" ? $high : $low}]
+  return [expr {$high ne "" ? $high : $low}]
 }
 
 # liberty
@@ -221,7 +251,7 @@ foreach side {max min} {
   set name ${design}_${mode}_${corner}[expr {$side eq "min" ? "_early" : ""}]
   lassign [dict get $nominal $corner] voltage temperature
   set lines [list "library ($name) \{" \
-    "  comment : \"[expr {$side eq "max" ? "late" : "early"} ] arcs of $design, $mode, $corner, from [file tail $::env(HANDOFF_DB)] and [file tail $spef]\" ;" \
+    "  comment : \"[expr {$side eq "max" ? "late" : "early"} ] arcs of $design, $mode, $corner, from [file tail [lindex $::env(FLAT_NETLISTS) 0]] and [file tail $spef]\" ;" \
     "  delay_model : table_lookup ;" "  time_unit : \"1ps\" ;" "  voltage_unit : \"1V\" ;" "  current_unit : \"1mA\" ;" \
     "  pulling_resistance_unit : \"1kohm\" ;" "  leakage_power_unit : \"1pW\" ;" "  capacitive_load_unit (1,ff) ;" \
     "  nom_process : 1 ;" "  nom_voltage : $voltage ;" "  nom_temperature : $temperature ;" \
@@ -236,9 +266,7 @@ foreach side {max min} {
       "    bit_width : [llength $bits] ;" "    bit_from : [lindex $bits end] ;" "    bit_to : [lindex $bits 0] ;" \
       "    downto : true ;" "  \}"
   }
-  set box [$block getDieArea]
-  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-  lappend lines "  cell ($design) \{" "    area : [format %.4f [expr {[$box dx] * [$box dy] / double($microns * $microns)}]] ;" \
+  lappend lines "  cell ($design) \{" "    area : [format %.4f [expr {$width * $height}]] ;" \
     "    interface_timing : true ;"
   dict for {bus bits} $ports {
     set direction [expr {"$bus" in $outputs || "$bus\[[lindex $bits 0]\]" in $outputs ? "output" : "input"}]
@@ -256,5 +284,5 @@ foreach side {max min} {
   set file [open $views/$name.lib w]
   puts $file [join $lines "\n"]
   close $file
-  utl::info FLW 972 "$name.lib written, [expr {$side eq "max" ? "late" : "early"}] arcs of [llength $inputs] inputs and [llength $outputs] outputs"
+  puts "top_model: $name.lib written, [expr {$side eq "max" ? "late" : "early"}] arcs of [llength $inputs] inputs and [llength $outputs] outputs"
 }
