@@ -211,8 +211,8 @@ Hand-off views
      - pins, obstructions on every layer, VDD and VSS on the M9 straps
      - yes
    * - Liberty, slow, typical and fast
-     - each corner written in a session of its own, from constraints without a driving cell
-     - yes
+     - a late and an early library for each of ``func`` and ``shift`` at each corner (twelve files, below)
+     - one library a corner, written by ``write_timing_model``
    * - Netlist and SPEF
      - sign-off's final netlist and extraction
      - yes
@@ -222,7 +222,9 @@ Hand-off views
 
 Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is sign-off's SS extraction and ``_rc_min.spef`` its FF extraction. ASAP7 has one set of RC rules, so the two files are expected to be equal, and the step prints whether they are. In the release run they were equal at both levels (80,576,210 bytes at the top, 57,003,313 in the tile, with equal SHA-256 in the manifest). The top's fast view and the fast corner of ``check-top-view`` read the minimum-RC file, the others the maximum-RC file.
 
-The top's Liberty views hold the arcs at the block's ports only. ``make check-top-view`` times a netlist with one instance of each view under the top's ``func`` constraints and compares every port's slack with flat timing of the two netlists and their extraction. The views are written from the recovered top. In the release run of 3751193 (run record "Release 1.0"), the views were optimistic by at most 57.2 ps at setup (``s_axil_araddr[6]``) and 165.2 ps at hold (``s_axil_arready``), both at the slow corner, and by 31.9 ps and 84.5 ps at the fast corner. The same figures came from the first recovery's databases. The check fails beyond 70 ps at setup and 180 ps at hold: the largest shift plus 10 ps, rounded up to 5 ps. On the closed top the same rule had given 65 ps and 155 ps (largest shifts 51.4 ps and 142.1 ps), and the recovered top's hold shift of 165.2 ps failed that bound; the bound was derived again for the top that is handed off. The hold figure is large because a timing model gives each output one clock-to-output arc, taken from its latest path, so an output with a short early path reads late in the view. Hold at the block's outputs must therefore be closed with flat timing of the netlists and SPEF, not with the Liberty view. There is no view of ``shift`` mode.
+The top's Liberty views are ``ascoli_mlsd_MODE_CORNER.lib``, the late library, and ``ascoli_mlsd_MODE_CORNER_early.lib``, the early one, for ``func`` and ``shift`` at the slow, typical and fast corners. A timer reads the pair of a mode and corner with ``read_liberty -max`` and ``read_liberty -min``. Each holds the arcs at the block's ports only, taken from flat timing of the signed-off top and tile netlists and their extraction: setup and hold at each input against each clock pin that its paths reach, and clock to output at the 10 fF load of the constraints, latest in the late library and earliest in the early one (Ascoli-MLSD specification, "Hand-off views"). The arcs count from the block's pins and contain the block's own 5% derates, so the chip must not derate the block's instances again, and an input's checks hold at the transition that a ``BUFx4_ASAP7_75t_R`` gives it. The late library gives each input the whole capacitance of its net inside the block and the early library none, so that a chip driver comes out slower at setup and faster at hold than into the real wire.
+
+``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's, with the arcs compared from the pins. It fails where a view slack lies more than 10 ps above flat timing's or more than 30 ps below it. In a trial on the closed top of this release's flow (run record "Release 1.1 trial"), every port slack of the views equalled flat timing's to 0.1 ps in ``func`` at the slow corner. The release run's figures for every mode and corner are in run record "Release 1.1".
 
 Open
 ----
