@@ -7,6 +7,7 @@
 # input 48 ps optimistic at the slow corner, where the tile's slow view is
 # written at a 150 ps input transition.
 set views $::env(HANDOFF_VIEWS)
+set work $::env(FLAT_REPORTS)
 proc fail {message} {
   puts "FAIL top_model: $message"
   exit 1
@@ -112,7 +113,7 @@ foreach clock $clocks {
 # each clock's own arrival at its pin
 source flow/handoff/clock_port_arrival.tcl
 foreach clock $clocks clock_port $clock_ports {
-  if {[catch {clock_port_arrival $clock $clock_port $views} found]} {
+  if {[catch {clock_port_arrival $clock $clock_port $work} found]} {
     fail $found
   }
   lassign $found late early
@@ -174,7 +175,7 @@ proc port_capacitance {port side} {
   if {$side eq "min"} {
     return 0.0
   }
-  set report [file join $::views .port_net.rpt]
+  set report [file join $::work .port_net.rpt]
   report_net -digits 4 $port > $report
   set file [open $report]
   set text [read $file]
