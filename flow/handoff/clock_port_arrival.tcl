@@ -8,7 +8,7 @@ proc clock_port_arrival {clock port work} {
   set found {}
   set name [string map {[ \\[ ] \\]} $port]
   foreach {path_delay side} {max early min late} {
-    set report [file join $work .clock_paths_$clock.rpt]
+    set report [file join $work .clock_paths_[pid]_$clock.rpt]
     report_checks -path_delay $path_delay -format full_clock_expanded -group_path_count 20 -endpoint_path_count 1 \
       -to [all_registers -data_pins] -path_group $clock -digits 4 > $report
     set file [open $report]

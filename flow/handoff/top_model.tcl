@@ -175,7 +175,7 @@ proc port_capacitance {port side} {
   if {$side eq "min"} {
     return 0.0
   }
-  set report [file join $::work .port_net.rpt]
+  set report [file join $::work .port_net_[pid].rpt]
   report_net -digits 4 $port > $report
   set file [open $report]
   set text [read $file]

@@ -4,9 +4,22 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 
 ![Routed top of release 1.0 with the supply nets hidden: two rows of eight tiles and the spine](runs/images/ascoli_mlsd_final.png)
 
-**Status: release 1.0, commit 3751193. Both levels are signed off after leakage recovery, with the release bars, from one run of `make signoff`'s targets on a fresh clone; signoff/pending is empty.** `mlsd_tile-leakage` (29 checks) and `ascoli_mlsd-leakage` (31 checks) gave SIGNOFF PASS with `--release`, and the closed levels `mlsd_tile` (28) and `ascoli_mlsd` (30) gave SIGNOFF PASS in the same run. `make checks` on the closed databases, `make checks-leakage` on the recovered ones, `make handoff` with its read-back of the top's views, and `make checks-bad` all passed in that run. No item stands open in signoff/pending. Known weaknesses, which sign-off and the own checks pass: at the fast corner the AXI flops are clocked 40.2 ps ahead of the core flops, because the AXI root is balanced at SS only (sign-off and flat timing pass with it); the top's Liberty views read hold at the block's outputs up to 165.2 ps optimistic, so hold there must be closed with flat timing (doc/integration.rst); the full list is under "Release 1.0" below.
+**Status: release 1.0, commit 3751193, is the released block, signed off at both levels after leakage recovery (section "Release 1.0" below). The fixes for release 1.1 are in the flow and the hand-off scripts, and each has been run on a trial build (`runs/release_1_1_trial.rst`); the release 1.1 run itself, one `make signoff` from a fresh clone, has not been made yet.** See "Release 1.1 (in progress)" below.
 
 **RTL freeze** is declared on the RTL of commit 04ba166, the RTL that both levels signed off with. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline at freeze: tile 73.008 x 136.62 um at 58% (58.6% routed), die 664.032 x 332.016 um (220,469 um2), channels 9.984 um.
+
+## Release 1.1 (in progress)
+
+Release 1.1 fixes what a review of release 1.0 against its use at chip integration found (design review, rows H1 to H7 and G3). The RTL is unchanged. The fixes and what the trial build of this session gave (`runs/release_1_1_trial.rst`):
+
+- The top's timing views are written from flat timing of the signed-off netlists and extraction, a late and an early library for `func` and `shift` at the slow, typical and fast corners, and `make check-top-view` bounds them at 10 ps optimistic and 30 ps pessimistic against flat timing (specification, "Hand-off views"). On the trial's closed top every port slack of the views lay within 1.0 ps of flat timing's in `func` at slow and typical and in `shift` at fast.
+- The AXI root's chain is of `BUFx16f_ASAP7_75t_SL`, which scales across corners as the core tree does, aimed at the tree stage at SS and FF together. The ECO and `make check-clock-tree` measure the AXI flops' offset from the core flops at SS, TT and FF and fail beyond 10 ps. The trial's routed top gave -8.2 ps at SS, -9.0 ps at TT and -7.9 ps at FF (release 1.0: -2.8 ps at SS, -40.2 ps at FF).
+- Flat timing reports the crossings between `clk` and `s_axil_aclk` and runs with `s_axil_aclk` moved early and late by the tolerance that the integration notes state.
+- The GDS: each level's final DEF loses the router's repeated patches (87 in the tile, 121 in the trial's top) before the GDS is streamed, and `flow/handoff/gds.py` rebuilds the standard cells from the kit's GDS (12,471 shapes that the flow's merge drew twice in the trial's top) and fails on any shape drawn twice.
+- `make signoff` runs at 8, 12 and 12 threads (`NUM_CORES`, `TOP_CORES`, `TOP_BACKEND_CORES`) and sign-off at 14 by default. The flow's figures repeat only at those thread counts; another count gives another placement and routing.
+- The recovery and the ECO share `flow/common/timing_queries.tcl`, and the leakage configuration's comment gives the measured closed figure.
+
+Open for release 1.1: the release run; the AXI offset of -9.0 ps at TT leaves 1.0 ps to its bound, and the chain's aim was not centred again after the trial, since a new aim would need a new trial.
 
 ## Release 1.0
 
@@ -80,10 +93,10 @@ The tools are the installed OpenROAD, Yosys, Verilator, Icarus Verilog, OpenROAD
 | `make tile-final tile-views` | the tile to GDS and its LEF and Liberty views (slow, typical, fast, each in a session of its own) |
 | `make top-place`, `make top-final` | the top through placement, and to GDS |
 | `make top-eco` | timing repair on the routed top, in a variant of its own (`flow/common/eco.tcl`) |
-| `make signoff` | both levels to GDS, `signoff` at each level, the leakage recovery of each level and its own sign-off, the own checks on the closed and the recovered databases, and the hand-off views in `build/handoff/`; run it without `-j` |
+| `make signoff` | both levels to GDS, `signoff` at each level, the leakage recovery of each level and its own sign-off, the own checks on the closed and the recovered databases, and the hand-off views in `build/handoff/`; run it without `-j` and at the default thread counts (`NUM_CORES=8`, `TOP_CORES=12`, `TOP_BACKEND_CORES=12`), the only counts at which the recorded figures repeat |
 | `make tile-leakage tile-leakage-views`, `make top-leakage` | Vt swaps for leakage on a copy of each closed routed database, tile first, and the recovered tile's views (`mk/leakage.mk`, `flow/common/leakage.tcl`) |
 | `make checks-leakage` | the Vt mix, flat timing, and insertion and skew on the recovered databases |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and self-contained SDC of both levels, with a manifest (`mk/handoff.mk`); `check-top-view` reads the top's new Liberty back against flat timing |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both levels, with a manifest (`mk/handoff.mk`); the top's Liberty is a late and an early library for `func` and `shift` at three corners, and `check-top-view` reads them back against flat timing |
 | `make checks`, `make checks-bad` | the own checks on the current builds, and each on its bad input |
 | `make check-period-count-proof`, `make check-period-count-proof-bad` | the proof that the top's surviving mutant changes no output, and the same proof on a mutant that changes the tap, which it must reject (yosys with read_slang, sby, yices) |
 | `make tile-power-sources`, `make top-power-sources` | the feed points of each level, written into `signoff/` from the built grids |
