@@ -41,7 +41,40 @@ The acquisition controller lies across the die, and the 450 ps is the chip's sha
 Clocks
 ------
 
-``clk`` runs at 1.107 GHz and ``s_axil_aclk`` at 553.5 MHz. They must come from one source, with each rising edge of ``s_axil_aclk`` coinciding with a rising edge of ``clk`` at the block's pins, because the paths between them are timed as ordinary synchronous paths. The block balances both of its trees to an insertion delay of at most 595 ps and a skew of at most 100 ps over all flops, which matches the resampler's and the acquisition controller's trees. Both clocks must run while either reset is asserted. In scan shift both run at 10 ns.
+``clk`` runs at 1.107 GHz and ``s_axil_aclk`` at 553.5 MHz. They must come from one source, with each rising edge of ``s_axil_aclk`` coinciding with a rising edge of ``clk`` at the block's pins, because the paths between them are timed as ordinary synchronous paths. The block balances both of its trees to an insertion delay of at most 595 ps and a skew of at most 100 ps over all flops, which matches the resampler's and the acquisition controller's trees, and its AXI flops' mean clock arrival lies within 10 ps of its core flops' at SS, TT and FF. Both clocks must run while either reset is asserted. In scan shift both run at 10 ns.
+
+At the block's pins ``s_axil_aclk`` may arrive at most 3 ps after ``clk`` and at most 20 ps before it. A later AXI clock costs the setup of the paths from the AXI registers into the core and the hold of the paths from the core into the AXI registers, an earlier one the other two. The tolerance is the worst of these four slacks in flat timing of the routed block, rounded down to a whole ps, in both modes at the slow and fast corners:
+
+.. list-table:: Crossing slacks in flat timing, trial build of 85c1c21 (closed top, run record "Release 1.1 trial")
+   :header-rows: 1
+
+   * - Mode and corner
+     - AXI to core, setup
+     - AXI to core, hold
+     - core to AXI, setup
+     - core to AXI, hold
+   * - ``func``, slow
+     - 228.7 ps
+     - 87.8 ps
+     - 96.4 ps
+     - 71.8 ps
+   * - ``func``, fast
+     - 477.5 ps
+     - 20.9 ps
+     - 483.3 ps
+     - 25.0 ps
+   * - ``shift``, slow
+     - 9,325.4 ps
+     - 87.8 ps
+     - 4,010.7 ps
+     - 21.9 ps
+   * - ``shift``, fast
+     - 9,574.2 ps
+     - 20.9 ps
+     - 4,415.7 ps
+     - 3.6 ps
+
+The late tolerance is set by hold at FF in ``shift`` from ``scan_en``, whose budget counts from the core clock, into the scan enables of the AXI registers (``u_axil_regs.s_axil_rdata[0]``, 3.6 ps); flat timing leaves ``scan_en`` free in ``shift``. ``make check-flat-timing`` times both modes at both corners with ``s_axil_aclk`` 3 ps late and 20 ps early as a source latency (``tests/cases/flat_timing_axi_late.sdc``, ``flat_timing_axi_early.sdc``), and both must pass.
 
 Resets
 ------
@@ -224,19 +257,17 @@ Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is 
 
 The top's Liberty views are ``ascoli_mlsd_MODE_CORNER.lib``, the late library, and ``ascoli_mlsd_MODE_CORNER_early.lib``, the early one, for ``func`` and ``shift`` at the slow, typical and fast corners. A timer reads the pair of a mode and corner with ``read_liberty -max`` and ``read_liberty -min``. Each holds the arcs at the block's ports only, taken from flat timing of the signed-off top and tile netlists and their extraction: setup and hold at each input against each clock pin that its paths reach, and clock to output at the 10 fF load of the constraints, latest in the late library and earliest in the early one (Ascoli-MLSD specification, "Hand-off views"). The arcs count from the block's pins and contain the block's own 5% derates, so the chip must not derate the block's instances again, and an input's checks hold at the transition that a ``BUFx4_ASAP7_75t_R`` gives it. The late library gives each input the whole capacitance of its net inside the block and the early library none, so that a chip driver comes out slower at setup and faster at hold than into the real wire.
 
-``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's, with the arcs compared from the pins. It fails where a view slack lies more than 10 ps above flat timing's or more than 30 ps below it. In a trial on the closed top of this release's flow (run record "Release 1.1 trial"), every port slack of the views equalled flat timing's to 0.1 ps in ``func`` at the slow corner. The release run's figures for every mode and corner are in run record "Release 1.1".
+``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's, with the arcs compared from the pins. It fails where a view slack lies more than 10 ps above flat timing's or more than 30 ps below it. In trials on the closed top (run record "Release 1.1 trial"), every port slack of the views lay within 1.0 ps of flat timing's in ``func`` at the slow and typical corners and in ``shift`` at the fast corner. Every mode and corner is read back in the release run, which has not been made yet.
 
 Open
 ----
 
 - Release 1.0 is commit 3751193 (run record "Release 1.0"). Both recovered levels gave SIGNOFF PASS with the release bars: the tile (``mlsd_tile-leakage``, 29 checks) with setup +5.2 ps and hold +9.0 ps at FF, and the top (``ascoli_mlsd-leakage``, 31 checks) with setup +11.1 ps and hold +12.4 ps at FF, IR drop 1.30% VDD and 1.04% VSS. Flat timing of the recovered netlists passes in both modes at both corners. RTL freeze is declared on commit 04ba166.
-- At the fast corner the AXI flops are clocked 40.2 ps ahead of the core flops, because the AXI root is balanced at SS only, where they are 2.8 ps apart. Sign-off and flat timing pass with it, and flat hold at FF is +9.0 ps.
-- The top's Liberty views read hold at the outputs up to 165.2 ps optimistic (above); close hold at the block's outputs with flat timing.
-- There is no timing view of ``shift`` mode, and the block was not timed or placed in a chip-level context. A mirrored or rotated placement was not built.
-- The top's GDS holds 12,592 shapes of standard cells twice, because the flow's merge adds the tile's copy of each standard cell to the top's own. The geometry is the same, and sign-off's DRC and LVS pass on it.
+- Release 1.0 clocks its AXI flops 40.2 ps ahead of the core flops at FF (2.8 ps at SS), its Liberty views read hold at the outputs up to 165.2 ps optimistic, it has no view of ``shift``, and its GDS holds 12,592 standard-cell shapes twice. Release 1.1 fixes each (described above); its release run has not been made, and the figures above come from its trial builds (run record "Release 1.1 trial").
+- The block was not timed or placed in a chip-level context. A mirrored or rotated placement was not built.
 - Sign-off's DRC runs the deck on a sample of windows (456 of 2,278 at the top); the kit has no LVS deck, and sign-off traces the metal to the cells' pins instead.
 - ``OVERLAP`` is 4, which gives a latency of 21 cycles with a continuous stream and 22 after a gap, against a limit of 23. The ports of the block do not depend on it.
 - The outline of 664.032 x 332.016 um (220,469 um2), from a tile of 73.008 x 136.62 um at 58.6% utilization, is a goal of the block's limits.
-- The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is not yet set. The block's skew budget assumes none.
+- The tolerance on the skew between ``clk`` and ``s_axil_aclk`` at the block's pins is 3 ps late and 20 ps early (above), from the trial build; the release run checks it. The 3 ps comes from hold on ``scan_en`` into the AXI registers at FF in ``shift``; it was not widened.
 - The tile's Liberty views hold every signal input to a 150 ps transition, which the top must meet. The slow view is written at that transition and the typical and fast views with a ``BUFx4`` driver, so each view's scalar input constraints are safe for the check it sets (setup at SS, hold at TT and FF); the slow view's hold constraints are not, and flat timing checks them.
 - The top's mutation score is 30 of 30 and 19 of 20 in control. The survivor, ``period_count`` without its core reset, is proved to change no output. The tile's score is 30 of 30.

@@ -530,8 +530,38 @@ Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, t
      - 0
      - 36,466
      - 4,687.3
+   * - Release 1.1 trial, first build, ECO with a chain of 16 SLVT ``BUFx2`` (flow 15a7de7); its offset step stopped at -15.9 ps (TT) and -25.9 ps (FF)
+     - top
+     - ECO, flow's extraction
+     - +25.3
+     - 0
+     - -6.2 (fast)
+     - 
+     - 
+     - 
+     - 
+   * - Release 1.1 trial, first build, sign-off of the ECO's database with the offset bound raised (SIGNOFF PASS, 30 checks)
+     - top
+     - GDS
+     - +25.3
+     - 0
+     - +7.1 (fast)
+     - 
+     - 0
+     - 
+     - 
+   * - Release 1.1 trial, second build, chain of 14 SLVT ``BUFx16f`` and one ``BUFx24`` (flow 85c1c21); AXI offset -8.2, -9.0, -7.9 ps at SS, TT, FF
+     - top
+     - ECO, flow's extraction
+     - +25.1
+     - 0
+     - -1.4 (fast)
+     - 
+     - 
+     - 
+     - 
 
-Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass``, ``top_fifth_pass``, ``clean_rebuild``, ``leakage_recovery`` and ``release``.
+Runs that decided something have a record of their own in this folder: ``tile_synthesis_overlap``, ``tile_first_pass``, ``top_first_placement``, ``top_first_route``, ``tile_resize``, ``top_second_pass``, ``top_third_pass``, ``top_fourth_pass``, ``top_fifth_pass``, ``clean_rebuild``, ``leakage_recovery``, ``release`` and ``release_1_1_trial``.
 
 Flow against sign-off
 ---------------------
