@@ -74,7 +74,7 @@ At the block's pins ``s_axil_aclk`` may arrive at most 3 ps after ``clk`` and at
      - 4,415.7 ps
      - 3.6 ps
 
-The late tolerance is set by hold at FF in ``shift`` from ``scan_en``, whose budget counts from the core clock, into the scan enables of the AXI registers (``u_axil_regs.s_axil_rdata[0]``, 3.6 ps); flat timing leaves ``scan_en`` free in ``shift``. ``make check-flat-timing`` times both modes at both corners with ``s_axil_aclk`` 3 ps late and 20 ps early as a source latency (``tests/cases/flat_timing_axi_late.sdc``, ``flat_timing_axi_early.sdc``), and both must pass.
+The recovered top of the same trial gave the same two limits (3.6 ps late and 20.9 ps early); its core-to-AXI setup at the slow corner in ``func`` is 40.0 ps. The late tolerance is set by hold at FF in ``shift`` from ``scan_en``, whose budget counts from the core clock, into the scan enables of the AXI registers (``u_axil_regs.s_axil_rdata[0]``, 3.6 ps); flat timing leaves ``scan_en`` free in ``shift``. ``make check-flat-timing`` times both modes at both corners with ``s_axil_aclk`` 3 ps late and 20 ps early as a source latency (``tests/cases/flat_timing_axi_late.sdc``, ``flat_timing_axi_early.sdc``), and both must pass.
 
 Resets
 ------
@@ -257,7 +257,7 @@ Each level's SPEF is handed off at both extraction corners: ``_rc_max.spef`` is 
 
 The top's Liberty views are ``ascoli_mlsd_MODE_CORNER.lib``, the late library, and ``ascoli_mlsd_MODE_CORNER_early.lib``, the early one, for ``func`` and ``shift`` at the slow, typical and fast corners. A timer reads the pair of a mode and corner with ``read_liberty -max`` and ``read_liberty -min``. Each holds the arcs at the block's ports only, taken from flat timing of the signed-off top and tile netlists and their extraction: setup and hold at each input against each clock pin that its paths reach, and clock to output at the 10 fF load of the constraints, latest in the late library and earliest in the early one (Ascoli-MLSD specification, "Hand-off views"). The arcs count from the block's pins and contain the block's own 5% derates, so the chip must not derate the block's instances again, and an input's checks hold at the transition that a ``BUFx4_ASAP7_75t_R`` gives it. The late library gives each input the whole capacitance of its net inside the block and the early library none, so that a chip driver comes out slower at setup and faster at hold than into the real wire.
 
-``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's, with the arcs compared from the pins. It fails where a view slack lies more than 10 ps above flat timing's or more than 30 ps below it. In trials on the closed top (run record "Release 1.1 trial"), every port slack of the views lay within 1.0 ps of flat timing's in ``func`` at the slow and typical corners and in ``shift`` at the fast corner. Every mode and corner is read back in the release run, which has not been made yet.
+``make check-top-view`` reads each pair back in one instance of the block under the handed-off constraints of its mode and compares every port's setup and hold slack with flat timing's, with the arcs compared from the pins. It fails where a view slack lies more than 10 ps above flat timing's or more than 30 ps below it. In the hand-off of the first trial build's closed top (run record "Release 1.1 trial"), every port slack of the views lay within 3.6 ps of flat timing's in both modes at all three corners, the largest being the hold of ``scan_en`` in ``shift`` at the slow corner, +3.6 ps; the release run reads back the recovered top, which is handed off.
 
 Open
 ----

@@ -146,12 +146,11 @@ define view_session
 endef
 VIEW_LATE = $(HANDOFF_TOP)/ascoli_mlsd_$(1)_$(2).lib
 VIEW_EARLY = $(HANDOFF_TOP)/ascoli_mlsd_$(1)_$(2)_early.lib
+view_pair = $(call view_session,$(1),$(2),$(call VIEW_LATE,$(1),$(2)),$(call VIEW_EARLY,$(1),$(2)),$(VIEW_WORK),$(VIEW_WORK)/view_$(1)_$(2).log)
 
 check-top-view: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(mode)_$(corner).txt))
 	@status=0; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-		$(call view_session,$(mode),$(corner),$(call VIEW_LATE,$(mode),$(corner)),$(call VIEW_EARLY,$(mode),$(corner)),\
-			$(VIEW_WORK),$(VIEW_WORK)/view_$(mode)_$(corner).log) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_pair,$(mode),$(corner)) \
 		|| status=1; grep -E '^(check_top_view|FAIL)|^Error' $(VIEW_WORK)/view_$(mode)_$(corner).log;)) \
 	exit $$status
 
