@@ -78,14 +78,72 @@ Timing views
    * - Tile and top from flat timing, arcs compared from the pins
      - tile 0.0 ps at every port in ``func`` and ``shift`` at slow; top 0.0 ps at every port in ``func`` at slow (1,622 slacks) and typical, at most +1.0 ps (``scan_en``, hold) in ``shift`` at fast
 
+The hand-off of the first build's closed top then ran ``make handoff`` with the six view sessions, three side by side, on sign-off's netlists and extraction, and ``make check-top-view`` read back all six pairs:
+
+.. list-table:: Read-back of the first trial's closed top
+   :header-rows: 1
+
+   * - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``func``, 1,622 port slacks
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``, 1,624 port slacks
+     - +3.6 ps (``scan_en`` hold)
+     - +2.2 ps (``scan_en`` hold)
+     - +1.0 ps (``scan_en`` hold)
+
+Each entry is the largest shift of a view slack from flat timing's; every other port lay within 0.1 ps. ``scan_en`` reaches the registers of both clocks in ``shift``, and its hold arcs stand against each clock pin apart. ``make check-top-view-bad`` failed on both of its cases, as it must: the slow views read at the fast corner (setup +72.5 to -414.4 ps, hold +345.6 to -118.3 ps) and the late view read for hold (``s_axil_arready`` +201.2 ps, the figure of release 1.0's single view). The first run of ``check-top-view`` read no pair, because its work folder reached the sessions with a leading space (fixed in b933560).
+
 The shifts of the first rows came from four causes, each fixed before the last row: the timer's arrival property leaves out clock arrivals, so the clock pins' own arrival of 19.2 ps (early) and 22.8 ps (late) had first been taken as 0; the read-back applied the constraints' 5% derates to the view's arcs a second time; a driver into a lumped pin capacitance is far slower than into the real wire (13.3 ps into 6.2 fF where flat timing gives 1.3 ps); and the tile's views, not its netlist, gave the top model's paths into the tiles. The output load of the arcs stays at the constraints' 10 fF, because after ``set_load`` the timer gave the same arrival at 2, 5 and 10 fF and another at 10 fF after a smaller load. A model session of the top takes 4 to 5 minutes and 8 GB.
+
+Clock pins' skew tolerance
+--------------------------
+
+Flat timing of the second build's closed and recovered tops (the flow's netlist and extraction) gave the crossings between ``clk`` and ``s_axil_aclk``:
+
+.. list-table:: Crossing slacks, closed top, recovered top in parentheses where it differs
+   :header-rows: 1
+
+   * - Mode and corner
+     - AXI to core, setup
+     - AXI to core, hold
+     - core to AXI, setup
+     - core to AXI, hold
+   * - ``func``, slow
+     - 228.7 ps (184.7)
+     - 87.8 ps (87.7)
+     - 96.4 ps (40.0)
+     - 71.8 ps
+   * - ``func``, fast
+     - 477.5 ps (465.0)
+     - 20.9 ps
+     - 483.3 ps (461.1)
+     - 25.0 ps
+   * - ``shift``, slow
+     - 9,325.4 ps (9,281.4)
+     - 87.8 ps (87.7)
+     - 4,010.7 ps (3,798.1)
+     - 21.9 ps
+   * - ``shift``, fast
+     - 9,574.2 ps (9,561.7)
+     - 20.9 ps
+     - 4,415.7 ps (4,358.7)
+     - 3.6 ps
+
+So ``s_axil_aclk`` may arrive 3.6 ps late and 20.9 ps early against ``clk``, and the integration notes state 3 ps and 20 ps. With the latency of ``tests/cases/flat_timing_axi_late.sdc`` the closed top passed in ``shift`` at fast with 0.6 ps of hold, and with ``flat_timing_axi_early.sdc`` in ``func`` at fast with 0.9 ps. The other six cases of each latency were not run in the trial. ``scripts/clock_tree.tcl`` at the typical corner on the same top reported the AXI flops -9.0 ps from the core flops (293 against 3,072 flops), as the ECO's step did, and with the 25 ps of ``tests/cases/clock_tree_axi_late.sdc`` at the slow corner it reported +16.8 ps and failed, as ``make check-clock-tree-bad`` requires.
 
 GDS
 ---
 
 The tile's routed DEF holds 87 patches twice within their nets (81 on M3, 4 on M4, 2 on M2), and the first trial's top 121. ``flow/common/def_patches.py`` drops them before the GDS is streamed, and nothing else repeats within a net. In the hand-off of the first trial, ``flow/handoff/gds.py`` took 12,471 shapes out of 106 standard cells that the flow's merge had filled twice, and found no shape or instance drawn twice in either level's output, apart from repeats within the kit's own cells (93 in the tile's 106 cells, 168 in the top's 168).
 
+``make check-handoff-gds-repeat-bad`` (a top that draws an M7 strap twice) and ``make check-handoff-gds-bad`` (a tile shape removed) both failed as they must, and the manifest listed the twelve libraries of the top.
+
 Not run
 -------
 
-The second trial was not signed off and its hand-off was not written. The first trial's sign-off of its closed top (SIGNOFF PASS, 30 checks, setup +25.3 ps, hold +7.1 ps at FF) read a top with the offset bound raised for the trial, so it shows the hand-off working, not a release.
+The second trial was not signed off, and its hand-off and own checks were not run through make; its flat timing was run on the flow's own netlist and extraction. ``make checks`` and ``make checks-leakage`` with three checks side by side were not run in either trial. The first trial's sign-off of its closed top (SIGNOFF PASS, 30 checks, setup +25.3 ps, hold +7.1 ps at FF) read a top with the offset bound raised for the trial, so it shows the hand-off working, not a release.

@@ -12,9 +12,9 @@ Ascoli-MLSD is the PAM4 maximum-likelihood sequence detector and pattern trigger
 
 Release 1.1 fixes what a review of release 1.0 against its use at chip integration found (design review, rows H1 to H7 and G3). The RTL is unchanged. The fixes and what the trial build of this session gave (`runs/release_1_1_trial.rst`):
 
-- The top's timing views are written from flat timing of the signed-off netlists and extraction, a late and an early library for `func` and `shift` at the slow, typical and fast corners, and `make check-top-view` bounds them at 10 ps optimistic and 30 ps pessimistic against flat timing (specification, "Hand-off views"). On the trial's closed top every port slack of the views lay within 1.0 ps of flat timing's in `func` at slow and typical and in `shift` at fast.
+- The top's timing views are written from flat timing of the signed-off netlists and extraction, a late and an early library for `func` and `shift` at the slow, typical and fast corners, and `make check-top-view` bounds them at 10 ps optimistic and 30 ps pessimistic against flat timing (specification, "Hand-off views"). On the first trial's closed top all six pairs passed, every port within 3.6 ps of flat timing (`scan_en` hold in `shift` at slow), and both bad cases failed as they must.
 - The AXI root's chain is of `BUFx16f_ASAP7_75t_SL`, which scales across corners as the core tree does, aimed at the tree stage at SS and FF together. The ECO and `make check-clock-tree` measure the AXI flops' offset from the core flops at SS, TT and FF and fail beyond 10 ps. The trial's routed top gave -8.2 ps at SS, -9.0 ps at TT and -7.9 ps at FF (release 1.0: -2.8 ps at SS, -40.2 ps at FF).
-- Flat timing reports the crossings between `clk` and `s_axil_aclk` and runs with `s_axil_aclk` moved early and late by the tolerance that the integration notes state.
+- The skew tolerance between the clock pins is stated in the integration notes: `s_axil_aclk` may arrive 3 ps late and 20 ps early against `clk`, from the crossing slacks of flat timing on the trial's top (3.6 ps of hold at FF in `shift` from `scan_en` into the AXI registers, 20.9 ps of hold at FF from the AXI registers into the core). `make check-flat-timing` runs both modes at both corners with those latencies.
 - The GDS: each level's final DEF loses the router's repeated patches (87 in the tile, 121 in the trial's top) before the GDS is streamed, and `flow/handoff/gds.py` rebuilds the standard cells from the kit's GDS (12,471 shapes that the flow's merge drew twice in the trial's top) and fails on any shape drawn twice.
 - `make signoff` runs at 8, 12 and 12 threads (`NUM_CORES`, `TOP_CORES`, `TOP_BACKEND_CORES`) and sign-off at 14 by default. The flow's figures repeat only at those thread counts; another count gives another placement and routing.
 - The recovery and the ECO share `flow/common/timing_queries.tcl`, and the leakage configuration's comment gives the measured closed figure.
