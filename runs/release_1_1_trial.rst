@@ -146,4 +146,4 @@ The tile's routed DEF holds 87 patches twice within their nets (81 on M3, 4 on M
 Not run
 -------
 
-The second trial was not signed off, and its hand-off and own checks were not run through make; its flat timing was run on the flow's own netlist and extraction. ``make checks`` and ``make checks-leakage`` with three checks side by side were not run in either trial. The first trial's sign-off of its closed top (SIGNOFF PASS, 30 checks, setup +25.3 ps, hold +7.1 ps at FF) read a top with the offset bound raised for the trial, so it shows the hand-off working, not a release.
+The second trial was not signed off, and its hand-off and own checks were not run through make; its flat timing was run on the flow's own netlist and extraction. ``make checks``, with three checks side by side, ran on the first trial's closed top, whose chain is the old one: the checks ran to the end without a clash, flat timing passed in both modes at both corners, also with ``s_axil_aclk`` 20 ps early and 3 ps late, and ``check-clock-tree`` failed at TT and FF on that top's AXI offsets (-15.9 ps and -25.9 ps), as it must; at SS it passed at -1.6 ps. ``make checks-leakage`` was not run in either trial. The first trial's sign-off of its closed top (SIGNOFF PASS, 30 checks, setup +25.3 ps, hold +7.1 ps at FF) read a top with the offset bound raised for the trial, so it shows the hand-off working, not a release.
