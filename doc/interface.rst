@@ -99,11 +99,11 @@ Core edges are numbered so that every even core edge is also an ``s_axil_aclk`` 
 
 Both resets are synchronous and active low, and each can be asserted alone or with the other.
 
-``rst_n`` passes through five core registers, ``rst_stage[0]`` at the pin to ``rst_stage[4]``, and the output of the last is the internal core reset. At every core edge that ends a cycle in which the internal reset is asserted, every core control register takes its reset value, so stream beats are dropped (``in_valid`` is a control register). Datapath registers are not reset. ``rst_n`` must be low for at least one ``clk`` cycle. One sampled low value is enough, because it holds the internal reset for one cycle, which clears every core control register and every valid bit at once, and it holds some reset stage for five core cycles, which always includes an ``s_axil_aclk`` edge.
+``rst_n`` passes through five core registers, ``rst_stage[0]`` at the pin to ``rst_stage[4]``, and the output of the last is the internal core reset. At every core edge that ends a cycle in which the internal reset is asserted, every core control register takes its reset value, so stream beats are dropped (``in_valid`` is a control register). Datapath registers are not reset. ``rst_n`` must be low for at least 4 ``clk`` cycles.
 
-``s_axil_aresetn`` is registered at the pin in the AXI domain, and the registered value is the AXI domain's reset. It returns every AXI4-Lite register to its reset value, which clears ``CTRL.ARM`` and so disarms the trigger. ``s_axil_aresetn`` must be low for at least one ``s_axil_aclk`` cycle, which resets every AXI-domain register at one edge and holds ``CTRL.ARM`` low until it is written again.
+``s_axil_aresetn`` is registered at the pin in the AXI domain, and the registered value is the AXI domain's reset. It returns every AXI4-Lite register to its reset value, which clears ``CTRL.ARM`` and so disarms the trigger. ``s_axil_aresetn`` must be low for at least 2 ``s_axil_aclk`` cycles.
 
-At every AXI edge the AXI domain registers ``s_axil_aresetn`` as its own reset, and registers whether any of the five core reset stages is asserted. No AXI4-Lite channel is ready in an AXI cycle in which either of these registers shows a reset. The core's internal reset is asserted only from the fourth core edge after ``rst_n`` is first seen low, so it starts after the last transfer that could have been accepted, and it ends before the first transfer that can be accepted again. If ``f`` is the first core edge that samples ``rst_n`` high, the channels are ready again from the first ``s_axil_aclk`` edge at or after core edge ``f + 5``. A transfer that was accepted but not completed when a reset of the AXI domain begins is abandoned. ``bvalid`` and ``rvalid`` are cleared at the AXI edge that samples ``s_axil_aresetn`` low, so they are low in every cycle in which the AXI domain's reset register is set. A reset of the core alone does not abandon an AXI response that is already valid.
+At every AXI edge the AXI domain registers ``s_axil_aresetn`` as its own reset, and registers whether any of the five core reset stages is asserted. No AXI4-Lite channel is ready in an AXI cycle in which either of these registers shows a reset. The core's internal reset is asserted only from the fourth core edge after ``rst_n`` is first seen low, so it starts after the last transfer that could have been accepted, and it ends before the first transfer that can be accepted again. If ``f`` is the first core edge that samples ``rst_n`` high, the channels are ready again from the first ``s_axil_aclk`` edge at or after core edge ``f + 5``. A transfer that was accepted but not completed when a reset of the AXI domain begins is abandoned. A write whose address and data are both held at the edge that samples ``s_axil_aresetn`` low is still made at that edge, and its response is dropped. ``bvalid`` and ``rvalid`` are cleared at the AXI edge that samples ``s_axil_aresetn`` low, so they are low in every cycle in which the AXI domain's reset register is set. A reset of the core alone does not abandon an AXI response that is already valid.
 
 A reset of the core alone clears the trigger state, the decision history, the tap and the trigger count, and leaves the AXI4-Lite registers as they are. When it ends with ``CTRL.ARM`` still set, the core arms again as if ``ARM`` had just been written, and the working copies are loaded afresh. A reset of the AXI domain alone clears ``CTRL.ARM``, and the core disarms at the next core edge.
 
@@ -157,7 +157,7 @@ The match results are registered at the edge ending the decision cycle, together
 Tap adaptation
 --------------
 
-The tap adapts in cycles in which ``armed`` and ``CTRL.ADAPT`` are both high (adapting). It works by sign-sign LMS on tile 0's decisions ``d_0`` to ``d_5`` (lanes 0 to 5) and the matching samples ``y_0`` to ``y_5``. In each decision cycle the core forms, for each lane ``k``, ``e_k = y_k - REF[p_k][d_k]`` from the core's reference register in that cycle, with predecessor ``p_k = d_(k-1)`` and ``p_0`` the last decision of the history. The term of lane ``k`` is ``sign(e_k) * sign(LEVEL[p_k])`` (sign of 0 is 0), and the term of lane 0 is 0 when the history is not valid. The sum of the six terms is registered at the edge that ends the decision cycle, if the core was adapting in that cycle. At the next edge, if the core is still adapting, it is added to the period sum and the period counter increments. A period is 256 decision cycles in which the core was adapting, which is 256 core cycles with a continuous stream. At the 256th decision cycle of a period, the working tap moves by one in the direction of the period sum including that decision (none if it is 0), saturating at 0 and 63, and the sum and counter restart from 0. At every edge that ends a cycle in which the core is not adapting, the period sum, the counter and the registered term sum are cleared.
+The tap adapts in cycles in which ``armed`` and ``CTRL.ADAPT`` are both high (adapting). It works by sign-sign LMS on tile 0's decisions ``d_0`` to ``d_5`` (lanes 0 to 5) and the matching samples ``y_0`` to ``y_5``. In each decision cycle the core forms, for each lane ``k``, ``e_k = y_k - REF[p_k][d_k]`` from the core's reference register in that cycle, with predecessor ``p_k = d_(k-1)`` and ``p_0`` the last decision of the history. The term of lane ``k`` is ``sign(e_k) * sign(LEVEL[p_k])`` (sign of 0 is 0), and the term of lane 0 is 0 when the history is not valid. The sum of the six terms is registered at the edge that ends the decision cycle, if the core was adapting in that cycle. At the next edge, if the core is still adapting, it is added to the period sum and the period counter increments. A period is 256 decision cycles in which the core was adapting, which is 256 core cycles with a continuous stream. At the edge that adds the term of the 256th decision cycle of a period to the period sum, the working tap moves by one in the direction of the period sum including that term (none if it is 0), saturating at 0 and 63, and the sum and counter restart from 0. At every edge that ends a cycle in which the core is not adapting, the period sum, the counter and the registered term sum are cleared.
 
 Register map
 ------------
